@@ -1,0 +1,190 @@
+// ============================================================================
+// tile_arbiter.v  Round-robin issue arbiter, fence and counters
+// ============================================================================
+
+module tile_arbiter (
+    input  wire        core_clk,
+    input  wire        group_reset,
+
+    // Registered requests of the group's eight ports
+    input  wire [7:0]  request,
+    input  wire [7:0]  divide_class,
+
+    // Tile status
+    input  wire        issue_ready,
+    input  wire        div_ready,
+    input  wire        fenced,
+    input  wire        fence_mask,
+
+    output wire [7:0]  select,
+    output wire        issue,
+    output wire [7:0]  grant,
+    output reg         fence_req,
+    output reg  [31:0] accept_count,
+    output reg  [31:0] request_count
+);
+
+    reg rst;
+
+    // The pointer is kept as a thermometer (bit i set for every port at or
+    // after the pointer), so the grant path needs no decoder.
+    reg [7:0] pointer_upper;
+    reg [7:0] nack_flags;
+
+    // fenced arrives late from the tile, so it blocks grants through one
+    // register. Grants resume in the second cycle after fenced falls.
+    reg       fenced_seen;
+    reg       divide_granted;
+
+    wire [7:0] pointer;
+    wire [7:0] pick_any;
+    wire [7:0] pick_plain;
+    wire       tile_open;
+    wire       divide_open;
+    wire       granted;
+    wire [7:0] nacked;
+    wire [7:0] flags_next;
+    wire       hold;
+    wire [7:0] start;
+    wire [7:0] flagged;
+    wire [7:0] pointer_next;
+
+    // ------------------------------------------------------------------------
+    // Priority functions
+    // ------------------------------------------------------------------------
+
+    // One level of masking, a prefix OR and a select per port, so the
+    // winner is a few gates behind the request registers.
+    function [7:0] round_robin;
+        input [7:0] bits;
+        input [7:0] upper;
+        integer i;
+        reg [7:0] masked;
+        reg       masked_any;
+        reg       masked_before;
+        reg       bits_before;
+        begin
+            masked        = bits & upper;
+            masked_any    = |masked;
+            masked_before = 1'b0;
+            bits_before   = 1'b0;
+            for (i = 0; i < 8; i = i + 1) begin
+                if (upper[i])
+                    round_robin[i] = bits[i] & ~masked_before;
+                else
+                    round_robin[i] = bits[i] & ~masked_any & ~bits_before;
+                masked_before = masked_before | masked[i];
+                bits_before   = bits_before | bits[i];
+            end
+        end
+    endfunction
+
+    function [7:0] thermometer;
+        input [7:0] onehot;
+        integer i;
+        begin
+            thermometer[0] = onehot[0];
+            for (i = 1; i < 8; i = i + 1) begin
+                thermometer[i] = thermometer[i-1] | onehot[i];
+            end
+        end
+    endfunction
+
+    function [3:0] population;
+        input [7:0] bits;
+        integer i;
+        begin
+            population = 4'd0;
+            for (i = 0; i < 8; i = i + 1) begin
+                population = population + bits[i];
+            end
+        end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Grant
+    // ------------------------------------------------------------------------
+
+    always @(posedge core_clk) begin
+        rst <= group_reset;
+    end
+
+    // Both candidates come from registers only, and div_ready, which arrives
+    // late from the tile, only chooses between them. issue_ready is left out
+    // of the crossbar select and gates the tile's in_valid and the decisions,
+    // since the tile ignores its operand pins while in_valid is low.
+    assign pick_any    = round_robin(request, pointer_upper);
+    assign pick_plain  = round_robin(request & ~divide_class, pointer_upper);
+    assign tile_open   = ~rst & ~fence_mask & ~fence_req & ~fenced_seen;
+    assign divide_open = div_ready & ~divide_granted;
+    assign select      = ({8{tile_open & divide_open}} & pick_any) |
+                         ({8{tile_open & ~divide_open}} & pick_plain);
+    assign grant       = {8{issue_ready}} & select;
+    assign issue       = issue_ready & (|select);
+
+    // ------------------------------------------------------------------------
+    // Pointer and NACK flags
+    // ------------------------------------------------------------------------
+
+    // A flagged port at the pointer holds the pointer until it is granted.
+    assign pointer    = pointer_upper & ~(pointer_upper << 1);
+    assign granted    = issue;
+    assign nacked     = request & ~grant;
+    assign flags_next = (nack_flags | nacked) & ~grant;
+    assign hold       = |(nack_flags & pointer & ~grant);
+    assign start      = granted ? {grant[6:0], grant[7]} : pointer;
+    assign flagged    = round_robin(flags_next, thermometer(start));
+
+    assign pointer_next = hold          ? pointer :
+                          (|flags_next) ? flagged :
+                          start;
+
+    always @(posedge core_clk) begin
+        if (rst) begin
+            pointer_upper  <= 8'hFF;
+            nack_flags     <= 8'd0;
+            divide_granted <= 1'b0;
+        end else begin
+            pointer_upper  <= thermometer(pointer_next);
+            nack_flags     <= flags_next;
+            divide_granted <= |(grant & divide_class);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Fence request
+    // ------------------------------------------------------------------------
+
+    // Once raised, fence_req waits for fenced even if the mask bit clears,
+    // so the tile always finishes its drain before it is released.
+    always @(posedge core_clk) begin
+        if (rst) begin
+            fence_req   <= 1'b0;
+            fenced_seen <= 1'b0;
+        end else begin
+            fenced_seen <= fenced;
+            if (fence_req)
+                fence_req <= ~(fenced & ~fence_mask);
+            else
+                fence_req <= fence_mask;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Counters
+    // ------------------------------------------------------------------------
+
+    // Every eligible request is either granted or NACKed, so the NACK count
+    // is read as requests minus accepts. The request sum then needs no grant,
+    // and only the accept increment waits for it.
+    always @(posedge core_clk) begin
+        if (rst) begin
+            accept_count  <= 32'd0;
+            request_count <= 32'd0;
+        end else begin
+            accept_count  <= accept_count + {31'd0, granted};
+            request_count <= request_count + {28'd0, population(request)};
+        end
+    end
+
+endmodule
