@@ -1,0 +1,40 @@
+# ============================================================================
+# scan.tcl  Swap every plain flop for its scan twin
+# ============================================================================
+
+source [file join [file dirname [info script]] load.tcl]
+open_stage 4_pdn.odb
+
+# The kit's scan insertion command crashes on this platform, so the swap is
+# made on the database. SDFH has only QN, like DFFHQN, so each flop keeps its
+# output polarity and its D, CLK and QN nets.
+set database [ord::get_db]
+set block    [ord::get_db_block]
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+set swapped 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    foreach {plain scan} $scan_swap {
+        if {![string match ${plain}_* $master]} continue
+        set twin [$database findMaster [string map [list $plain $scan] $master]]
+        set name [$inst getName]
+        set nets {}
+        foreach pin {CLK D QN} {
+            lappend nets $pin [[$inst findITerm $pin] getNet]
+        }
+        odb::dbInst_destroy $inst
+        set inst [odb::dbInst_create $block $twin $name]
+        foreach {pin net} $nets {
+            [$inst findITerm $pin] connect $net
+        }
+        [$inst findITerm SE] connect $scan_enable
+        incr swapped
+    }
+}
+
+set report [open $build/reports/5_scan.rpt w]
+puts $report [format "%-16s %6d" "flops swapped" $swapped]
+close $report
+
+save_stage 5_scan
