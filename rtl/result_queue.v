@@ -112,8 +112,19 @@ module result_queue (
     wire [WIDTH-1:0] oldest_entry;
     wire [1:0]       read_pointer_step;
 
+    // Pointer value 3 never occurs; it reads slot 2 so the mux has no X arm
+    reg [WIDTH-1:0] read_entry;
+
+    always @(*) begin
+        case (read_pointer)
+            2'd0:    read_entry = buffer[0];
+            2'd1:    read_entry = buffer[1];
+            default: read_entry = buffer[2];
+        endcase
+    end
+
     assign buffered          = buffer_count + buffer_writes;
-    assign oldest_entry      = buffer_count != 2'd0 ? buffer[read_pointer] : first_entry;
+    assign oldest_entry      = buffer_count != 2'd0 ? read_entry : first_entry;
     assign read_pointer_step = read_pointer == 2'd2 ? 2'd0 : read_pointer + 2'd1;
 
     // Next state without a pop
