@@ -156,7 +156,8 @@ module tile_arbiter (
     // ------------------------------------------------------------------------
 
     // Once raised, fence_req waits for fenced even if the mask bit clears,
-    // so the tile always finishes its drain before it is released.
+    // so the tile always finishes its drain before it is released. It rises
+    // again only after fenced has fallen, which keeps the handshake four-phase.
     always @(posedge core_clk) begin
         if (rst) begin
             fence_req   <= 1'b0;
@@ -166,7 +167,7 @@ module tile_arbiter (
             if (fence_req)
                 fence_req <= ~(fenced & ~fence_mask);
             else
-                fence_req <= fence_mask;
+                fence_req <= fence_mask & ~fenced;
         end
     end
 

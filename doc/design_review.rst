@@ -1,0 +1,155 @@
+===========================
+Smelt-FPU Design Review
+===========================
+
+1 Findings
+==========
+
+The specification was reviewed against the requirements before any design
+work, by reviewers who had no part in writing it. Every finding was shown with
+a failing case, and the specification was fixed for each. The control changes
+made after that were reviewed again in the same way, and those cases are S1 to
+S3. Severity is serious where an op can be lost, duplicated or starved, or a
+target missed, and minor otherwise. The bench runs are named by their
+plusargs, and the two protocol models are the message model and the pipeline
+model of the Smelt-FPU Specification, section 13.
+
+The findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A tile's queue fills while its head loses the result port. issue_ready
+       was computed before the stall and is still high, so an op is granted
+       into a held input register and its accepted tag never returns.
+     - serious
+     - issue_ready is a look-ahead register, low when the queue could be full
+       after the coming edge with S4 valid, counting both writers and ignoring
+       the pop (Smelt-FPU Interface, section 13.2).
+     - ``+test=queue_stall``, pipeline model
+   * - R2
+     - A divide is granted to a tile whose input register is held by a
+       stalled FMA, or a second divide is granted one cycle after the first,
+       before the tile can show it, and then blocks the input register.
+     - serious
+     - A divide needs issue_ready and div_ready and no divide grant to the
+       tile in the previous cycle. div_ready is also low while a divide waits
+       in the input register (Smelt-FPU Interface, sections 6.1 and 13.2).
+     - ``+test=divmix``, pipeline model
+   * - R3
+     - The queue holds three results, S4 and the divider both finish and
+       nothing pops, so five results meet four entries. If the divider always
+       yields instead, steady FMA traffic keeps it out.
+     - serious
+     - One free-entry count for both writers, main pipe first, with a waiting
+       quotient counted as occupied in the look-ahead.
+     - ``+test=divmix``, ``+test=queue_stall``, pipeline model
+   * - R4
+     - A register in the writeback loop shows a popped head again, so a tag
+       returns twice, or masking the tile for a cycle halves the pool to 8 FMA
+       a cycle.
+     - serious
+     - The loop from head valid and core to out_pop stays single-cycle with
+       the arbiters at the group's centre. Only result data may be staged.
+     - ``+test=workload`` (fma_per_cycle 16, scoreboard), ``+test=writeback``,
+       top timing at SS
+   * - R5
+     - Port slices far from the west edge leave reset later, so a request in
+       the first cycle after release gets no decision. A one-cycle pulse lets
+       a result from before the reset out after it.
+     - serious
+     - One reset depth R = 4 to every consumer, no reset on the port
+       request-valid and decision registers, NACK during reset and a minimum
+       low time of two cycles (Smelt-FPU Interface, section 10).
+     - ``+test=reset``, top timing at SS
+   * - R6
+     - The mask bit reaches an idle tile one cycle before its arbiter. The
+       tile closes its clock gate while the arbiter grants, and the op is
+       lost.
+     - serious
+     - The arbiter is the only source of fence_req and raises it one cycle
+       after it stops granting.
+     - ``+test=fence``, message model, pipeline model
+   * - R7
+     - With three tiles a group a core names tile 3. No arbiter exists, so
+       every replay is NACKed, nothing counts it and the core livelocks.
+     - serious
+     - req_tile is taken modulo TILES_PER_GROUP, tiles keep their numbers
+       4g+t, and a missing tile reads as fenced with zero counts.
+     - none. The bench cannot override parameters, so no run covers
+       ``fold`` at 2 or 3 tiles a group.
+   * - R8
+     - A multiply through the FMA with a +0 addend gives +0 for -1.0 x +0 in
+       RNE, and with -0 gives -0 for 1.0 x +0 in RDN.
+     - serious
+     - The addend is -0 in RNE, RTZ, RUP and RMM and +0 in RDN, and operand c
+       is ignored.
+     - ``+test=directed_ops``, ``+test=random_ops``
+   * - R9
+     - Channel k carries tile k-1's results, so tiles 7 and 15 have no channel
+       for their result pins.
+     - serious
+     - Nine channels a row and a die of about 390 x 195 um (Smelt-FPU
+       Specification, section 9.2).
+     - floorplan check in CI, first global route of the top
+   * - R10
+     - Two counter reads in consecutive cycles are both accepted while the
+       response register is empty, and the second overwrites the first.
+     - serious
+     - A busy bit, set at accept and cleared when the writeback takes the
+       response. Packets that find it set are NACKed.
+     - ``+test=config``, message model
+   * - R11
+     - Core 0 has five result sources, so round-robin can serve a head in
+       its fifth cycle, not its fourth.
+     - minor
+     - The bound is five cycles for core 0 and four for the others.
+     - ``+test=writeback``
+   * - R12
+     - Rounding modes 5 to 7 had no outcome, and DYN names a register the
+       block does not have.
+     - minor
+     - Cores resolve DYN before issue. Modes 5 to 7 give an undefined
+       operation with the canonical NaN and NV.
+     - ``+test=random_ops``, ``+test=directed_ops``
+   * - R13
+     - The arbitration path runs 430 to 520 um, not 270, which is near 700
+       ps of 952 at SS.
+     - minor
+     - The arbiter sits above its own tile's channel, and the path is
+       budgeted at 500 um (Smelt-FPU Specification, section 11.2).
+     - top timing at SS, flat across the hierarchy
+   * - S1
+     - The mask bit is cleared while the tile still drains. If fence_req
+       follows the bit, the tile can raise fenced after the arbiter has
+       granted again, which either locks the tile out or closes the gate on
+       an op.
+     - serious
+     - fence_req stays high until fenced rises and then falls, and rises
+       again only once fenced is low. The arbiter grants only once fenced is
+       low (Smelt-FPU Interface, section 9).
+     - ``+test=fence``, message model
+   * - S2
+     - Plain round-robin passes a core that replays in the cycles its
+       pointer skips, so the core can be refused indefinitely.
+     - serious
+     - NACK flags with a pointer that holds on a flagged port (Smelt-FPU
+       Interface, section 6.2).
+     - ``+test=arbiter_fairness``. The pipeline model has two ports, where
+       plain round-robin is already fair, so it cannot show this case.
+   * - S3
+     - A finished divide waits while steady FMA traffic keeps the queue at
+       three, so the quotient never enters.
+     - serious
+     - issue_ready is low while a quotient waits and the queue could hold
+       three or more results after the coming edge.
+     - ``+test=divmix``, ``+test=queue_stall``. The pipeline model bounds the
+       quotient's wait, but at a queue of two it passes without this rule
+       as well.
