@@ -14,8 +14,9 @@ synthesize = gatesyn tools/synth.tcl -top $(1) -out $(2) -sdc $(3) -include $(4)
 # ----------------------------------------------------------------------------
 # Place and route
 # ----------------------------------------------------------------------------
+# Step scripts source the router's own options from the hooks folder.
 # $(call layout,SCRIPT,LOG)
-layout = laypnr -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1
+layout = LAYOUT_HOOKS=tools/hooks laypnr -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1
 
 # ----------------------------------------------------------------------------
 # Simulation
