@@ -18,7 +18,13 @@ VTS          := L R SL
 export PLATFORM_DIR
 export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEFS  := $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-export SS_LIBS  := $(sort $(foreach vt,$(VTS),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_SS_nldm_2*.lib*)))
+
+# The kit's newer SIMPLE_RVT_FF library repeats cells of the older one.
+corner_libs = $(filter-out %_250407.lib.gz,$(sort $(foreach vt,$(VTS), \
+              $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_$(1)_nldm_2*.lib*))))
+export SS_LIBS  := $(call corner_libs,SS)
+export TT_LIBS  := $(call corner_libs,TT)
+export FF_LIBS  := $(call corner_libs,FF)
 
 # ----------------------------------------------------------------------------
 # Sources, from the design files
@@ -62,7 +68,16 @@ TILE_FLOW  := flow/tile
 TILE_SDC   := constraints/fpu_tile.func.sdc
 TILE_SHARE := $(TILE_FLOW)/settings.tcl $(TILE_FLOW)/load.tcl $(TILE_SDC)
 
-tile_layout = BUILD_DIR=$(TILE) TILE_SDC=$(TILE_SDC) $(call layout,$(TILE_FLOW)/$(1).tcl,$(TILE)/logs/$(2).log)
+# $(call tile_layout,SCRIPT,LOG[,CORNERS])
+tile_layout = BUILD_DIR=$(TILE) TILE_SDC=$(TILE_SDC) CORNERS="$(or $(3),SS)" \
+              $(call layout,$(TILE_FLOW)/$(1).tcl,$(TILE)/logs/$(2).log)
+
+# Hold is repaired at FF from the clock tree on.
+TILE_CORNERS := SS FF
+
+# $(call merge_gds,DEF,GDS,LOG)
+merge_gds = GDS_DEF=$(1) GDS_OUT=$(2) QT_QPA_PLATFORM=offscreen \
+            klayout -zz -r $(TILE_FLOW)/merge_gds.py > $(3) 2>&1
 
 INPUTS_fpu_tile_1_synth     := $(TILE_RTL) $(HEADERS) tools/synth.tcl $(TILE_SDC)
 INPUTS_fpu_tile_2_floorplan := $(TILE)/1_synth.v $(TILE_FLOW)/floorplan.tcl $(TILE_SHARE)
@@ -71,6 +86,10 @@ INPUTS_fpu_tile_4_pdn       := $(TILE)/3_pins.odb $(TILE_FLOW)/pdn.tcl $(TILE_SH
 INPUTS_fpu_tile_5_scan      := $(TILE)/4_pdn.odb $(TILE_FLOW)/scan.tcl $(TILE_SHARE)
 INPUTS_fpu_tile_6_bitslice  := $(TILE)/5_scan.odb $(TILE_FLOW)/bitslice.tcl $(TILE_SHARE)
 INPUTS_fpu_tile_7_place     := $(TILE)/6_bitslice.odb $(TILE_FLOW)/place.tcl $(TILE_FLOW)/stitch.tcl $(TILE_SHARE)
+INPUTS_fpu_tile_8_cts       := $(TILE)/7_place.odb $(TILE_FLOW)/cts.tcl $(TILE_SHARE)
+INPUTS_fpu_tile_9_1_groute  := $(TILE)/8_cts.odb $(TILE_FLOW)/groute.tcl $(TILE_SHARE)
+INPUTS_fpu_tile_9_2_route   := $(TILE)/9_1_groute.odb $(TILE_FLOW)/route.tcl $(TILE_SHARE)
+INPUTS_fpu_tile_10_final    := $(TILE)/9_2_route.odb $(TILE_FLOW)/finish.tcl $(TILE_FLOW)/merge_gds.py $(TILE_SHARE)
 
 $(TILE)/1_synth.v: $(TILE)/1_synth.inputs
 	$(call timed,$(call synthesize,fpu_tile,$(TILE),$(TILE_SDC),rtl,$(TILE_RTL)) > $(TILE)/logs/1_synth.log 2>&1,1_synth,$(TILE)/logs/1_synth.log)
@@ -93,10 +112,57 @@ $(TILE)/6_bitslice.odb: $(TILE)/6_bitslice.inputs
 $(TILE)/7_place.odb: $(TILE)/7_place.inputs
 	$(call timed,$(call tile_layout,place,7_place),7_place,$(TILE)/logs/7_place.log)
 
-.PHONY: synth-tile floorplan-tile place-tile check-floorplan-tile
+$(TILE)/8_cts.odb: $(TILE)/8_cts.inputs
+	$(call timed,$(call tile_layout,cts,8_cts,$(TILE_CORNERS)),8_cts,$(TILE)/logs/8_cts.log)
+
+$(TILE)/9_1_groute.odb: $(TILE)/9_1_groute.inputs
+	$(call timed,$(call tile_layout,groute,9_1_groute,$(TILE_CORNERS)),9_1_groute,$(TILE)/logs/9_1_groute.log)
+
+$(TILE)/9_2_route.odb: $(TILE)/9_2_route.inputs
+	$(call timed,$(call tile_layout,route,9_2_route,$(TILE_CORNERS)),9_2_route,$(TILE)/logs/9_2_route.log)
+
+# The GDS merge runs in the open layout viewer, which reads the DEF.
+$(TILE)/10_final.odb $(TILE)/10_final.def $(TILE)/10_final.gds $(TILE)/10_final.v &: $(TILE)/10_final.inputs
+	$(call timed,$(call tile_layout,finish,10_final,$(TILE_CORNERS)),10_final,$(TILE)/logs/10_final.log)
+	$(call timed,$(call merge_gds,$(TILE)/10_final.def,$(TILE)/10_final.gds,$(TILE)/logs/10_final_gds.log),10_final_gds,$(TILE)/logs/10_final_gds.log)
+
+# ----------------------------------------------------------------------------
+# Tile views for the top
+# ----------------------------------------------------------------------------
+# Each timing view is written in a session of its own with one corner
+# loaded. The views follow the routed tile once it exists, and the placed
+# one until then (TILE_VIEW_STAGE=7_place).
+TILE_VIEW_STAGE ?= 10_final
+
+# $(call tile_views,CORNER,LIBRARY_CORNER)
+tile_views = VIEW_STAGE=$(TILE_VIEW_STAGE) $(call tile_layout,abstract,views_$(1),$(2))
+
+INPUTS_fpu_tile_views_ss := $(TILE)/$(TILE_VIEW_STAGE).odb $(TILE_FLOW)/abstract.tcl $(TILE_SHARE)
+INPUTS_fpu_tile_views_tt := $(INPUTS_fpu_tile_views_ss)
+INPUTS_fpu_tile_views_ff := $(INPUTS_fpu_tile_views_ss)
+
+$(TILE)/fpu_tile.lef $(TILE)/fpu_tile_ss.lib &: $(TILE)/views_ss.inputs
+	$(call timed,$(call tile_views,ss,SS),views_ss,$(TILE)/logs/views_ss.log)
+
+$(TILE)/fpu_tile_tt.lib: $(TILE)/views_tt.inputs
+	$(call timed,$(call tile_views,tt,TT),views_tt,$(TILE)/logs/views_tt.log)
+
+$(TILE)/fpu_tile_ff.lib: $(TILE)/views_ff.inputs
+	$(call timed,$(call tile_views,ff,FF),views_ff,$(TILE)/logs/views_ff.log)
+
+# ----------------------------------------------------------------------------
+# Tile targets
+# ----------------------------------------------------------------------------
+.PHONY: synth-tile floorplan-tile place-tile cts-tile groute-tile route-tile final-tile views-tile
+.PHONY: check-floorplan-tile
 synth-tile:     $(TILE)/1_synth.v
 floorplan-tile: $(TILE)/6_bitslice.odb
 place-tile:     $(TILE)/7_place.odb
+cts-tile:       $(TILE)/8_cts.odb
+groute-tile:    $(TILE)/9_1_groute.odb
+route-tile:     $(TILE)/9_2_route.odb
+final-tile:     $(TILE)/10_final.gds
+views-tile:     $(TILE)/fpu_tile.lef $(TILE)/fpu_tile_ss.lib $(TILE)/fpu_tile_tt.lib $(TILE)/fpu_tile_ff.lib
 
 tile_check = CHECK_LEVEL=fpu_tile CHECK_STAGE=$(1) CHECK_DEF=$(2) \
              CHECK_SETTINGS=$(TILE_FLOW)/settings.tcl CHECK_SITES=$(TILE)/reports/6_bitslice_sites.tsv \
@@ -135,16 +201,22 @@ SIGNOFF := signoff run -j $(THREADS)
 early-tile: $(TILE)/7_place.odb
 	$(SIGNOFF) signoff/fpu_tile.toml --early $(TILE)/7_place.def
 
-signoff-tile: place-tile
+signoff-tile: final-tile
 	$(SIGNOFF) signoff/fpu_tile.toml
 
 signoff: signoff-tile $(if $(wildcard flow/top/top.mk),signoff-top)
 
 # ----------------------------------------------------------------------------
+# Equivalence and design checks
+# ----------------------------------------------------------------------------
+-include tools/eqcheck.mk
+-include tools/checks.mk
+
+# ----------------------------------------------------------------------------
 # Everything
 # ----------------------------------------------------------------------------
 .PHONY: all check FORCE
-all: place-tile $(if $(wildcard flow/top/top.mk),top)
+all: final-tile views-tile $(if $(wildcard flow/top/top.mk),top)
 
 check: check-floorplan-tile
 

@@ -5,9 +5,10 @@
 source [file join [file dirname [info script]] load.tcl]
 open_stage 5_scan.odb
 
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set core  [$block getCoreArea]
+set database    [ord::get_db]
+set block       [ord::get_db_block]
+set dbu         [$block getDbUnitsPerMicron]
+set core        [$block getCoreArea]
 set core_left   [expr {[$core xMin] / double($dbu)}]
 set core_width  [expr {[$core dx] / double($dbu)}]
 lassign [slice_bands] band_base band_pitch
@@ -52,6 +53,17 @@ foreach {column place offset pattern} $slice_columns {
         error "no register matches bit-slice column $column ($pattern)"
     }
     set bits  [lsort -integer -index 0 $column_bits($column)]
+
+    # Timing repair leaves fixed cells alone, so the column registers get
+    # their threshold here, the one with the shorter setup and clock-to-Q.
+    foreach entry $bits {
+        set inst [lindex $entry 1]
+        set twin [$database findMaster [regsub {_(L|R|SL)$} [[$inst getMaster] getName] _$slice_vt]]
+        if {$twin ne "NULL"} {
+            $inst swapMaster $twin
+        }
+    }
+
     # A column that would overlap the one to its west moves east.
     set x [expr {max($core_left + $place * $core_width, $free_x)}]
     set widest 0

@@ -17,6 +17,25 @@ global_placement -timing_driven -density $place_density \
 source [file join [file dirname [info script]] stitch.tcl]
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Every switching port gets a buffer of its own, so the top sees one small
+# load on each input and one known driver on each output.
+buffer_ports -inputs -outputs
+
+# Timing repair would otherwise remove or merge some of them.
+set port_buffers {}
+foreach term [[ord::get_db_block] getBTerms] {
+    if {[$term getSigType] ne "SIGNAL" || [$term getNet] eq "NULL"} continue
+    foreach iterm [[$term getNet] getITerms] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend port_buffers [[$iterm getInst] getName]
+        }
+    }
+}
+set_dont_touch [get_cells $port_buffers]
+
+# ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement

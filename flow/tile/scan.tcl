@@ -17,8 +17,14 @@ foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     foreach {plain scan} $scan_swap {
         if {![string match ${plain}_* $master]} continue
-        set twin [$database findMaster [string map [list $plain $scan] $master]]
         set name [$inst getName]
+        # The issue input register takes the low-threshold twin. Its input
+        # paths must fit both the late input budget at SS and the hold check
+        # at FF, and the shorter setup widens that window.
+        if {[regexp $input_registers [lindex [split [string map {\\ ""} $name] .] end]]} {
+            set master [regsub {_(L|R|SL)$} $master _$input_vt]
+        }
+        set twin [$database findMaster [string map [list $plain $scan] $master]]
         set nets {}
         foreach pin {CLK D QN} {
             lappend nets $pin [[$inst findITerm $pin] getNet]
@@ -32,6 +38,9 @@ foreach inst [$block getInsts] {
         incr swapped
     }
 }
+
+# The new instances take their supply pins from the grid's connections.
+global_connect
 
 set report [open $build/reports/5_scan.rpt w]
 puts $report [format "%-16s %6d" "flops swapped" $swapped]

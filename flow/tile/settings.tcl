@@ -44,6 +44,10 @@ set strap_offset       1.5
 set scan_chains        2
 set scan_strip         0.54
 set scan_swap          {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_out_gate      AND2x2_ASAP7_75t_R
+set scan_out_buffer    BUFx2_ASAP7_75t_R
+set input_registers    {^ir_}
+set input_vt           SL
 
 # ----------------------------------------------------------------------------
 # Bit slice
@@ -54,6 +58,7 @@ set scan_swap          {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set slice_pitch        1.0
 set slice_margin       1.0
 set slice_window       78
+set slice_vt           SL
 
 # Each column: name, place across the core (0 west, 1 east), band of bit 0,
 # and a pattern on the register's own name, without hierarchy or bit index.
@@ -74,3 +79,31 @@ set place_density      0.80
 set place_pad_left     0
 set place_pad_right    0
 set report_paths       10
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+set cts_root_buffer    BUFx12f_ASAP7_75t_L
+set cts_buffers        {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_cluster_size   24
+set cts_cluster_span   12
+set cts_max_skew       20
+set cts_wire_layer     M5
+set setup_margin       20
+set hold_margin        5
+set hold_dont_use      {BUF*_ASAP7_75t_L BUF*_ASAP7_75t_R}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set groute_adjustment  0.25
+set route_iterations   64
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+set fill_cells {
+    FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}

@@ -4,8 +4,9 @@
 
 # Sourced by place.tcl after global placement, on the loaded design.
 
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
+set database [ord::get_db]
+set block    [ord::get_db_block]
+set dbu      [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
 # Scan flops by location
@@ -82,7 +83,26 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             odb::dbNet_destroy $old
         }
     }
-    $scan_out connect $net
+
+    # The chain's end is gated by scan_en, so scan_out stays low in the
+    # functional mode, as in the RTL that the testbench and the equivalence
+    # check compare against. The port buffer is placed here, because the
+    # port is constant in that mode and gets none later.
+    lassign [[lindex $order end 2] getLocation] x y
+    set gate   [odb::dbInst_create $block [$database findMaster $scan_out_gate] "scan_out_gate_$chain"]
+    set buffer [odb::dbInst_create $block [$database findMaster $scan_out_buffer] "scan_out_buffer_$chain"]
+    set gated  [odb::dbNet_create $block "scan_out_gated_$chain"]
+    set port   [odb::dbNet_create $block "scan_out\[$chain\]"]
+    foreach inst [list $gate $buffer] {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+    [$gate findITerm Y] connect $gated
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm Y] connect $port
+    $scan_out connect $port
 
     puts $report [format "chain %d  %5d flops  from %s to %s" $chain [llength $order] \
         [[lindex $order 0 2] getName] [[lindex $order end 2] getName]]

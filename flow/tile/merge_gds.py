@@ -1,0 +1,67 @@
+# ============================================================================
+# merge_gds.py  Stream a routed DEF to GDS with the kit's cells
+# ============================================================================
+
+import os
+import sys
+
+import pya
+
+platform = os.environ["PLATFORM_DIR"]
+def_file = os.environ["GDS_DEF"]
+gds_file = os.environ["GDS_OUT"]
+lef_files = [os.environ["TECH_LEF"]] + os.environ["SC_LEFS"].split()
+cell_gds = sorted(
+    os.path.join(platform, "gds", name)
+    for name in os.listdir(os.path.join(platform, "gds"))
+    if name.endswith(".gds") and "_SRAM_" not in name
+)
+
+# ----------------------------------------------------------------------------
+# Read the DEF with the platform's layer map
+# ----------------------------------------------------------------------------
+technology = pya.Technology()
+technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
+config = options.lefdef_config
+config.lef_files = lef_files
+config.read_lef_with_def = False
+config.macro_layout_files = cell_gds
+config.macro_resolution_mode = 0
+
+layout = pya.Layout()
+layout.read(def_file, options)
+top = layout.top_cell()
+
+# ----------------------------------------------------------------------------
+# Every instance must have the kit's layout
+# ----------------------------------------------------------------------------
+empty = sorted(
+    layout.cell(index).name
+    for index in top.called_cells()
+    if layout.cell(index).is_empty() and layout.cell(index).child_cells() == 0
+)
+if empty:
+    print("cells without layout: " + " ".join(empty))
+    sys.exit(1)
+
+# ----------------------------------------------------------------------------
+# Pin shapes on drawn metal
+# ----------------------------------------------------------------------------
+# The layer map puts DEF pins on datatype 251 alone. They are copied to the
+# drawn datatype, so a parent's wire that ends on a pin meets metal.
+metal_layers = (19, 20, 30, 40, 50, 60, 70, 80, 90)
+copied = 0
+for info in list(layout.layer_infos()):
+    if info.datatype != 251 or info.layer not in metal_layers:
+        continue
+    source = layout.layer(info)
+    target = layout.layer(info.layer, 0)
+    shapes = top.shapes(source)
+    for shape in shapes.each():
+        top.shapes(target).insert(shape)
+        copied += 1
+
+layout.write(gds_file)
+print("wrote %s: top %s, %d cells, %d pin shapes copied to drawn metal"
+      % (gds_file, top.name, len(list(top.called_cells())), copied))
