@@ -118,7 +118,7 @@ The findings are given in the following table.
      - minor
      - Cores resolve DYN before issue. Modes 5 to 7 give an undefined
        operation with the canonical NaN and NV.
-     - ``+test=random_ops``, ``+test=directed_ops``
+     - ``+test=undefined_ops``, ``+test=random_ops``, ``+test=directed_ops``
    * - R13
      - The arbitration path runs 430 to 520 um, not 270, which is near 700
        ps of 952 at SS.

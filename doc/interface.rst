@@ -335,12 +335,13 @@ the writeback. A core sees the fence complete by reading the status word until
 fenced[n] is set.
 
 A CFG_FENCE presented in cycle 0 that clears bit n of a fenced tile gives
-fence_req low in cycle 5 and fenced low in cycle 6, and the arbiter grants
-again from cycle 6, so a request presented in cycle 5 can be accepted. If the
-bit is cleared before fenced has risen, fence_req stays high until fenced
-rises in some cycle f, falls in cycle f+1, and fenced falls in cycle f+2. The
-arbiter grants only when the mask bit is clear and fence_req and fenced are
-both low, so no op reaches a tile between fence_req rising and fenced falling.
+fence_req low in cycle 5 and fenced low in cycle 6. The arbiter takes fenced
+through a register of its own, so it grants again from cycle 7 and a request
+presented in cycle 6 can be accepted. If the bit is cleared before fenced has
+risen, fence_req stays high until fenced rises in some cycle f, falls in cycle
+f+1, and fenced falls in cycle f+2. The arbiter grants only when the mask bit
+is clear, fence_req is low, and fenced was low in this cycle and the one
+before, so no op reaches a tile between fence_req rising and fenced falling.
 A fence never drops an op.
 
 fence_req and fenced form a four-phase handshake. fence_req rises only while

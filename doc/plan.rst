@@ -31,10 +31,10 @@ core_clk                        952 ps at SS                  952 ps
 Peak throughput                 16 FMA a cycle, 33.6 GFLOP/s  16 FMA a cycle
 Decision offset                 2 cycles                      at most 4
 Uncontended FMA latency         8 cycles                      at most 14
-Instances, tile                 about 18,000
-Instances, top's own logic      about 35,000
-Instances, placed in total      about 325,000
-Die                             about 390 x 195 um            2:1
+Instances, tile (routed)        10,937                        planned 18,000
+Instances, top's own logic      54,581 placed                 planned 35,000
+Instances, placed in total      about 242,000                 about 325,000
+Die                             323.46 x 161.73 um            2:1
 =============================== ============================= =================
 
 What is seen at the ports is specified in the Smelt-FPU Interface, which this
@@ -212,14 +212,16 @@ and the chains are inserted in layout.
 9.1 Tile
 --------
 
-A tile of 18,000 instances has about 2,200 um² of cells, so the 72%
-utilization gives about 3,050 um². At 1:2 that is 39 x 78 um, which is 289
-rows of 0.27 um and gives 72.3%. Tiles are logic-only and route on M1 to M5.
+The plan estimated a tile of 18,000 instances and about 2,200 um² of cells.
+The first synthesis gave 9,475 cells and 1,220.8 um², and the scan flops and
+taps add 91.4 um². At 72% utilization that needs a core of 1,828.8 um², which
+at 1:2 is 29.97 x 61.02 um (226 rows of 0.27 um). With a 0.54 um margin the
+tile outline is 31.05 x 62.10 um. Tiles are logic-only and route on M1 to M5.
 
 Each tile's request pins lie on its west edge and its result pins on its east
 edge, both on M4 and in bit order, so bit i of every operand and of the result
 sits at one height. The 115 west pins and 47 east pins use a small part of the
-1,600 M4 tracks of a 78 um edge. The service pins lie on the south edge, which
+1,290 M4 tracks of a 62 um edge. The service pins lie on the south edge, which
 faces the spine in the north row. A script places the operand, aligned-addend,
 product and result registers in bit-ordered columns at about 1 um a bit, and
 the rest of the logic is placed around them. At final route each scripted
@@ -234,20 +236,20 @@ to south.
 =============== ======== ==========================================================
 Region          Height   Contents
 =============== ======== ==========================================================
-North band      16 um    port, decision and result registers of cores 0 to 15,
+North band      15.92 um port, decision and result registers of cores 0 to 15,
                          arbiters, crossbar and writeback of groups 0 and 1
-North tile row  78 um    tiles 0 to 7 in R0, west to east, nine channels
-Spine           6 um     clock trunk, reset pipeline, fence mask, scan
-South tile row  78 um    tiles 8 to 15 in MX, nine channels
-South band      16 um    cores 16 to 31, groups 2 and 3
+North tile row  62.10 um tiles 0 to 7 in R0, west to east, nine channels
+Spine           5.93 um  clock trunk, reset pipeline, fence mask, scan
+South tile row  62.10 um tiles 8 to 15 in MX, nine channels
+South band      15.68 um cores 16 to 31, groups 2 and 3
 =============== ======== ==========================================================
 
 Channel k lies west of tile k and channel 8 east of tile 7, so every tile has
 a channel on each side. Channel k carries tile k's issue bus down (113 nets
 and two ready bits) and tile k-1's result bus up (46 nets and out_pop), about
-160 nets. At 7 um a channel has about 145 M5 tracks and 110 M7 tracks, so the
-nets take about two thirds of them, with room left for straps and buffers. A
-west margin of 12 um holds the clock, reset and scan pins and the
+160 nets. At 6.97 um a channel has about 145 M5 tracks and 108 M7 tracks, so
+the nets take about two thirds of them, with room left for straps and buffers.
+A west margin of 12.37 um holds the clock, reset and scan pins and the
 configuration unit, next to core 0.
 
 The die size follows from these regions, as the following table shows.
@@ -255,22 +257,22 @@ The die size follows from these regions, as the following table shows.
 =============== =========================================== ============
 Dimension       Sum                                         Value
 =============== =========================================== ============
-Width           12 + 8 x 39 + 9 x 7                         387 um
-Height          16 + 78 + 6 + 78 + 16                       194 um
-Die             rounded to the grid, 2:1                    390 x 195 um
+Width           12.37 + 8 x 31.05 + 9 x 6.97                323.46 um
+Height          15.92 + 62.10 + 5.93 + 62.10 + 15.68        161.73 um
+Die             snapped to rows and sites, exactly 2:1      323.46 x 161.73 um
 =============== =========================================== ============
 
-The die is fixed at RTL freeze from measured areas, with every channel at most
-8 um. The top's 5,000 um² of cells fill about 40% of the 12,480 um² of the
-bands, and the reset pipeline, fence mask and configuration unit use the spine
+The die follows from the measured tile and is fixed at RTL freeze, with every
+channel at most 8 um. The bands are sized so that the outline is exactly 2:1.
+The top's 7,400 um² of placed cells fill about 40% of its rows, and the reset pipeline, fence mask and configuration unit use the spine
 and the west margin.
 
 Cores 0 to 15 sit on the north edge and cores 16 to 31 on the south edge,
-both west to east. The 378 um of each edge east of the margin gives each core
-a span of about 23 um for its 157 signal pins (112 in, 45 out), in bit order on
-M5 and M7. That is about 7 pins a micron against about 36 M5 and M7 tracks a
+both west to east. The 311 um of each edge east of the margin gives each core
+a span of 19.44 um for its 157 signal pins (112 in, 45 out), in bit order on
+M5 and M7. That is about 8 pins a micron against about 36 M5 and M7 tracks a
 micron. A group's four tiles lie under its eight cores, so a group spans about
-190 um of edge and a request travels at most about 500 um to its tile.
+156 um of edge and a request travels at most about 400 um to its tile.
 
 10 Power Grid
 =============
@@ -318,8 +320,8 @@ top's paths in the following table, where wire costs about 0.5 ps a micron.
 =============================== ========== ============== ========== ==================
 Path                            Tile out   Top            Tile in    Top length
 =============================== ========== ============== ========== ==================
-port register to input register            650 ps         302 ps     about 500 um
-issue_ready to input register   152 ps     498 ps         302 ps     430 to 520 um
+port register to input register            780 ps         172 ps     about 400 um
+issue_ready to input register   152 ps     628 ps         172 ps     430 to 520 um
 writeback loop to out_pop       152 ps     548 ps         252 ps     about 350 um loop
 queue head data to result port  252 ps     700 ps                    about 300 um
 fence_req, rst_n                           600 ps         352 ps     about 200 um
@@ -328,12 +330,15 @@ fenced to arbiter               352 ps     600 ps                    about 200 u
 
 Each tile column includes clock-to-Q and the setup and uncertainty of its
 register, and each top column runs from register or pin to pin or register.
+The first placed top reached the tiles' issue pins at up to 725.6 ps after the
+port register's clock (run r03), so the issue split gives the top 780 ps and
+the tile keeps SLVT input registers beside its west-edge pins.
 The tile port budgets that follow are given in the following table.
 
 ============================================== ======================= =========================
 Tile ports                                     Outside the tile        Inside the tile
 ============================================== ======================= =========================
-in_valid, in_opcode, in_rm, in_operand_*,      input delay 650 ps      302 ps, pin to input
+in_valid, in_opcode, in_rm, in_operand_*,      input delay 780 ps      172 ps, pin to input
 in_tag, in_core                                                        register
 out_pop                                        input delay 700 ps      252 ps, pop to queue
 fence_req, rst_n                               input delay 600 ps      352 ps

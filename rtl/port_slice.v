@@ -43,21 +43,13 @@ module port_slice #(
 
     `include "smelt_defs.vh"
 
-    reg rst;
-
     reg valid;
 
     wire [1:0] folded_tile;
     wire [3:0] tile_decode;
     wire       config_opcode;
     wire       divide_opcode;
-    wire       admitted;
     wire       accept;
-
-    // Local reset stage
-    always @(posedge core_clk) begin
-        rst <= port_reset;
-    end
 
     // Request decode
     assign folded_tile   = (TILES_PER_GROUP == 2) ? {1'b0, req_tile[0]} :
@@ -67,17 +59,13 @@ module port_slice #(
     assign config_opcode = (CONFIG_PORT != 0) && ((req_opcode == OP_CFG_FENCE) || (req_opcode == OP_CFG_READ));
     assign divide_opcode = ((req_opcode == OP_FDIV) || (req_opcode == OP_FSQRT)) && (req_rm <= RM_RMM);
 
-    // A request presented during the internal reset is registered without
-    // any target, so it cannot be granted in the following cycle either.
-    assign admitted = req_valid & ~rst;
-
     // Request register, edge 1
     always @(posedge core_clk) begin
         valid        <= req_valid;
         divide_class <= divide_opcode;
-        config_fence <= admitted & config_opcode & (req_opcode == OP_CFG_FENCE);
-        config_read  <= admitted & config_opcode & (req_opcode == OP_CFG_READ);
-        tile_request <= {4{admitted & ~config_opcode}} & tile_decode;
+        config_fence <= req_valid & config_opcode & (req_opcode == OP_CFG_FENCE);
+        config_read  <= req_valid & config_opcode & (req_opcode == OP_CFG_READ);
+        tile_request <= {4{req_valid & ~config_opcode}} & tile_decode;
         payload      <= {req_opcode, req_rm, req_operand_a, req_operand_b, req_operand_c, req_tag};
     end
 
