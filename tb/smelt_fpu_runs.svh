@@ -1,0 +1,751 @@
+// ============================================================================
+// smelt_fpu_runs.svh  Traffic of each testbench run
+// ============================================================================
+
+// ============================================================================
+// Shared traffic patterns
+// ============================================================================
+
+// A victim core streams to all four tiles of its group with bursts of
+// divides, so its result port stays oversubscribed and its heads block the
+// queues of the target tile, which three filler cores keep loaded with ops
+// of one set, or of the directed, random and FMA sets mixed.
+function automatic void stall_feed(int group, int victim_port, int target, int filler_first, int filler_set);
+  int victim = group * PORTS + victim_port;
+  int phase = cycle % 24;
+  if (source_count[victim] < 2) begin
+    if (phase < 4)
+      push_vector(victim, SET_DIVSQRT, KIND_DIV, phase, 0, EXPECT_ANY);
+    else
+      push_vector(victim, SET_FMA, KIND_MAIN, cycle % 4, 0, EXPECT_ANY);
+  end
+  for (int port = filler_first; port < filler_first + 3; port++)
+    feed(group * PORTS + port, filler_set < 0 ? random_below(3) : filler_set, KIND_MAIN, target, 2);
+endfunction
+
+function automatic void clear_strict();
+  for (int tile = 0; tile < tile_total; tile++)
+    strict_tile[tile] = 1'b0;
+endfunction
+
+function automatic void clear_stalls();
+  for (int tile = 0; tile < tile_total; tile++)
+    stall_cycles[tile] = 0;
+endfunction
+
+// ============================================================================
+// directed_ops
+// ============================================================================
+task automatic run_directed_ops();
+  logic [151:0] word;
+  int           core;
+  load_vectors(SET_DIRECTED);
+  for (int i = 0; i < core_total; i++)
+    replay_delay[i] = i % 3;
+  for (int i = 0; i < vector_count[SET_DIRECTED]; i++) begin
+    word = directed_vectors[i];
+    core = (i * 7 + i / CORES) % CORES;
+    if (!vector_fits(word, core, KIND_ANY))
+      core = 1 + i % (CORES - 1);
+    while (source_full(core))
+      tick();
+    push_index(core, SET_DIRECTED, i, (i + i / CORES) % 4, 0, EXPECT_ANY);
+  end
+  drain(5000);
+endtask
+
+// ============================================================================
+// random_ops
+// ============================================================================
+task automatic run_random_ops();
+  logic [151:0] word;
+  int           core;
+  int           index = 0;
+  load_vectors(SET_RANDOM);
+  while (index < vector_count[SET_RANDOM]) begin
+    if (cycle % 128 == 0)
+      for (int i = 0; i < core_total; i++) begin
+        core_rate[i]    = 20 + random_below(81);
+        replay_delay[i] = random_below(5);
+      end
+    for (int attempt = 0; attempt < 24 && index < vector_count[SET_RANDOM]; attempt++) begin
+      core = random_below(CORES);
+      word = random_vectors[index];
+      if (!vector_fits(word, core, KIND_ANY))
+        core = 1 + random_below(CORES - 1);
+      if (source_count[core] < 4) begin
+        push_index(core, SET_RANDOM, index, random_below(4), 0, EXPECT_ANY);
+        index++;
+      end
+    end
+    tick();
+  end
+  drain(3000);
+endtask
+
+// ============================================================================
+// collide
+// ============================================================================
+
+// All eight cores of a group name one tile in every cycle. Each core takes
+// results from that tile alone, so the tile never stalls and the arbiter
+// model is held to its exact winner.
+task automatic run_collide();
+  int target;
+  load_vectors(SET_FMA);
+  load_vectors(SET_RANDOM);
+  load_vectors(SET_DIVSQRT);
+  for (int phase = 0; phase < 3; phase++) begin
+    clear_strict();
+    for (int group = 0; group < group_total; group++)
+      strict_tile[group * 4 + (group + phase) % 4] = phase < 2;
+    for (int core = 0; core < core_total; core++) begin
+      core_rate[core]    = phase == 1 ? 60 + random_below(41) : 100;
+      replay_delay[core] = phase == 1 ? random_below(4) : 0;
+    end
+    repeat (phase == 2 ? 250 : 300) begin
+      for (int core = 0; core < core_total; core++) begin
+        target = (group_of(core) + phase) % 4;
+        if (phase == 0)
+          feed(core, SET_FMA, KIND_MAIN, target, 2);
+        else if (phase == 1)
+          feed(core, SET_RANDOM, KIND_MAIN, target, 2);
+        else if (source_count[core] < 2)
+          push_vector(core, random_below(3) == 0 ? SET_DIVSQRT : SET_RANDOM, KIND_ANY, target, 0, EXPECT_ANY);
+      end
+      tick();
+    end
+    drain(2000);
+  end
+  clear_strict();
+endtask
+
+// ============================================================================
+// writeback
+// ============================================================================
+
+// Divides to four tiles, then a stream of FMAs whose results meet the late
+// quotients, so four heads name one core at once. Each core is alone in its
+// group and queues stay short, so a main-pipe result reaches its head
+// exactly seven cycles after it was presented.
+task automatic run_writeback();
+  int cores [4] = '{5, 13, 22, 31};
+  int start;
+  load_vectors(SET_FMA);
+  load_vectors(SET_DIVSQRT);
+  set_cores(100, 0);
+
+  for (int i = 0; i < 4; i++)
+    wait_check[cores[i]] = 1'b1;
+  for (int round = 0; round < 5; round++) begin
+    start = cycle + 2;
+    for (int i = 0; i < 4; i++) begin
+      for (int tile = 0; tile < 4; tile++)
+        push_vector(cores[i], SET_DIVSQRT, KIND_DIV, (tile + round) % 4, start + tile, EXPECT_ANY);
+      for (int op = 0; op < 40; op++)
+        push_vector(cores[i], SET_FMA, KIND_MAIN, (op + round) % 4, start + 4 + op, EXPECT_ANY);
+    end
+    drain(800);
+  end
+  for (int i = 0; i < 4; i++)
+    wait_check[cores[i]] = 1'b0;
+  $display("longest wait of a head for cores 5, 13, 22 and 31: %0d cycles", longest_head_wait);
+  if (longest_head_wait < HEAD_WAIT)
+    fail($sformatf("heads waited %0d cycles at most, so four heads never met", longest_head_wait));
+  longest_head_wait = 0;
+
+  // Core 0 with the configuration response as a fifth source
+  wait_check[0] = 1'b1;
+  for (int round = 0; round < 5; round++) begin
+    start = cycle + 2;
+    for (int tile = 0; tile < 4; tile++)
+      push_vector(0, SET_DIVSQRT, KIND_DIV, tile, start + tile, EXPECT_ANY);
+    for (int op = 0; op < 40; op++)
+      if (op % 5 == round % 5)
+        push_custom(0, cfg_read_op(random_below(3), random_below(TILES)), start + 4 + op, EXPECT_ANY);
+      else
+        push_vector(0, SET_FMA, KIND_MAIN, op % 4, start + 4 + op, EXPECT_ANY);
+    drain(800);
+  end
+  wait_check[0] = 1'b0;
+  $display("longest wait of a head for core 0: %0d cycles", longest_head_wait);
+endtask
+
+// ============================================================================
+// divmix
+// ============================================================================
+task automatic run_divmix();
+  int groups [2] = '{1, 3};
+  int base;
+  int core;
+  load_vectors(SET_DIRECTED);
+  load_vectors(SET_FMA);
+  load_vectors(SET_RANDOM);
+  load_vectors(SET_DIVSQRT);
+  set_cores(100, 0);
+
+  // Mixed divide, square root and FMA in one tile
+  repeat (300) begin
+    for (int g = 0; g < 2; g++)
+      for (int port = 0; port < 4; port++) begin
+        core = groups[g] * PORTS + port;
+        if (source_count[core] < 2)
+          if (random_below(2) == 0)
+            push_vector(core, SET_DIVSQRT, KIND_DIV, 0, 0, EXPECT_ANY);
+          else
+            push_vector(core, SET_FMA, KIND_MAIN, 0, 0, EXPECT_ANY);
+      end
+    tick();
+  end
+  drain(1500);
+
+  // Divides from two cores in one cycle and in consecutive cycles
+  for (int trial = 0; trial < 9; trial++) begin
+    base = cycle + 3;
+    for (int g = 0; g < 2; g++) begin
+      core = groups[g] * PORTS;
+      push_vector(core + 4, SET_DIVSQRT, KIND_DIV, 1, base + (trial % 3 == 2 ? 1 : 0), EXPECT_ANY);
+      push_vector(core + 5, SET_DIVSQRT, KIND_DIV, 1, base + (trial % 3 == 1 ? 1 : 0), EXPECT_ANY);
+      if (trial >= 6)
+        push_vector(core + 7, SET_FMA, KIND_MAIN, 1, base + 1, EXPECT_ANY);
+    end
+    wait_cycles(3 + trial % 4);
+  end
+  drain(1500);
+
+  // A second divide two or three cycles after the first, from the same core
+  // or another, finds the first in the input register or the divider
+  for (int trial = 0; trial < 8; trial++) begin
+    base = cycle + 3;
+    for (int g = 0; g < 2; g++) begin
+      core = groups[g] * PORTS;
+      push_vector(core + 1, SET_DIVSQRT, KIND_DIV, 2, base, EXPECT_ACCEPT);
+      push_vector(trial % 2 == 0 ? core + 1 : core + 3, SET_DIVSQRT, KIND_DIV, 2, base + 2 + trial / 4, EXPECT_NACK);
+      push_vector(core + 2, SET_FMA, KIND_MAIN, 2, base + 1 + trial % 3, EXPECT_ACCEPT);
+    end
+    drain(400);
+  end
+
+  // Divides into a stalled tile and against a queue of three
+  clear_stalls();
+  repeat (600) begin
+    for (int g = 0; g < 2; g++) begin
+      stall_feed(groups[g], 6, 2, 0, -1);
+      core = groups[g] * PORTS + 7;
+      if (cycle % 20 == 0 && source_count[core] == 0)
+        push_vector(core, SET_DIVSQRT, KIND_DIV, 2, 0, EXPECT_ANY);
+    end
+    tick();
+  end
+  for (int g = 0; g < 2; g++)
+    if (stall_cycles[groups[g] * 4 + 2] == 0)
+      fail($sformatf("tile %0d never refused a request, so the stall was not reached", groups[g] * 4 + 2));
+  drain(2000);
+
+  // Divides and square roots through every tile's divider
+  repeat (800) begin
+    for (int group = 0; group < group_total; group++)
+      for (int port = 0; port < 4; port++)
+        if (source_count[group * PORTS + port] == 0)
+          push_vector(group * PORTS + port, SET_DIVSQRT, KIND_DIV, port, 0, EXPECT_ANY);
+    tick();
+  end
+  drain(1000);
+
+  // A quotient that waits while a steady FMA stream keeps the queue near full
+  repeat (500) begin
+    for (int g = 0; g < 2; g++) begin
+      stall_feed(groups[g], 6, 3, 3, -1);
+      core = groups[g] * PORTS + 2;
+      if (cycle % 100 == 0)
+        push_vector(core, SET_DIVSQRT, KIND_DIV, 3, 0, EXPECT_ANY);
+    end
+    tick();
+  end
+  drain(2000);
+endtask
+
+// ============================================================================
+// queue_stall
+// ============================================================================
+// Each phase stalls one tile a group, so every tile is stalled twice, once
+// with directed operands. A fifth core sends divides into the stalled tile,
+// so quotients and FMA results meet a queue of three.
+task automatic run_queue_stall();
+  int target;
+  int stalled [TILES];
+  load_vectors(SET_DIRECTED);
+  load_vectors(SET_FMA);
+  load_vectors(SET_RANDOM);
+  load_vectors(SET_DIVSQRT);
+  set_cores(100, 0);
+  for (int tile = 0; tile < tile_total; tile++)
+    stalled[tile] = 0;
+  for (int phase = 0; phase < 8; phase++) begin
+    clear_stalls();
+    repeat (350) begin
+      for (int group = 0; group < group_total; group++) begin
+        stall_feed(group, 7, (group + phase) % 4, 1, phase < 4 ? SET_DIRECTED : -1);
+        if (cycle % 9 == group && source_count[group * PORTS + 5] == 0)
+          push_vector(group * PORTS + 5, SET_DIVSQRT, KIND_DIV, (group + phase) % 4, 0, EXPECT_ANY);
+      end
+      tick();
+    end
+    for (int group = 0; group < group_total; group++) begin
+      target = group * 4 + (group + phase) % 4;
+      stalled[target] += stall_cycles[target];
+    end
+    drain(2000);
+  end
+  for (int tile = 0; tile < tile_total; tile++) begin
+    $display("tile %0d refused every request in %0d cycles", tile, stalled[tile]);
+    if (stalled[tile] == 0)
+      fail($sformatf("tile %0d never stalled", tile));
+  end
+endtask
+
+// ============================================================================
+// fence
+// ============================================================================
+function automatic logic [15:0] random_mask(int bits);
+  logic [15:0] mask = '0;
+  for (int i = 0; i < bits; i++)
+    mask[random_below(16)] = 1'b1;
+  return mask;
+endfunction
+
+task automatic run_fence();
+  int          start;
+  int          grant_cycle;
+  logic [15:0] mask;
+  load_vectors(SET_DIRECTED);
+  load_vectors(SET_RANDOM);
+  load_vectors(SET_FMA);
+  load_vectors(SET_DIVSQRT);
+  replay_age_limit   = 5000;
+  accepted_age_limit = 800;
+
+  // Fence and unfence in mid-traffic
+  set_cores(40, 0);
+  core_rate[0] = 100;
+  start = cycle + 10;
+  for (int step = 0; step < 8; step++) begin
+    mask = step % 4 == 3 ? 16'h0000 : random_mask(2 + step % 3);
+    push_custom(0, cfg_fence_op(mask), start + step * 70, EXPECT_ANY);
+    push_custom(0, cfg_read_op(2, 0), start + step * 70 + 20, EXPECT_ANY);
+    push_custom(0, cfg_read_op(2, 0), start + step * 70 + 45, EXPECT_ANY);
+    if (step % 2 == 1)
+      push_custom(0, cfg_fence_op(mask | random_mask(1)), start + step * 70 + 50, EXPECT_ANY);
+  end
+  push_custom(0, cfg_fence_op(16'h0000), start + 8 * 70, EXPECT_ANY);
+  while (cycle < start + 8 * 70) begin
+    for (int core = 1; core < core_total; core++)
+      if (source_count[core] < 2)
+        if (random_below(8) == 0)
+          push_vector(core, SET_DIVSQRT, KIND_DIV, random_below(4), 0, EXPECT_ANY);
+        else
+          push_vector(core, SET_RANDOM, KIND_MAIN, random_below(4), 0, EXPECT_ANY);
+    tick();
+  end
+  set_cores(100, 0);
+  drain(3000);
+
+  // Mask written before, in and after the grant to an idle tile 5
+  for (int delta = -3; delta <= 1; delta++) begin
+    grant_cycle = cycle + 6;
+    push_vector(12, SET_FMA, KIND_MAIN, 1, grant_cycle, delta >= -2 ? EXPECT_ACCEPT : EXPECT_NACK);
+    push_custom(0, cfg_fence_op(16'h0020), grant_cycle + delta, EXPECT_ACCEPT);
+    push_custom(0, cfg_read_op(2, 0), grant_cycle + 30, EXPECT_ACCEPT);
+    push_custom(0, cfg_fence_op(16'h0000), grant_cycle + 45, EXPECT_ACCEPT);
+    push_custom(0, cfg_read_op(2, 0), grant_cycle + 60, EXPECT_ACCEPT);
+    drain(500);
+  end
+
+  // Fence cleared while tile 10 still drains a divide
+  for (int variant = 0; variant < 3; variant++) begin
+    start = cycle + 6;
+    push_vector(20, SET_DIVSQRT, KIND_DIV, 2, start, EXPECT_ACCEPT);
+    push_custom(0, cfg_fence_op(16'h0400), start + 1, EXPECT_ACCEPT);
+    push_custom(0, cfg_fence_op(16'h0000), start + 3 + variant * 3, EXPECT_ANY);
+    push_custom(0, cfg_read_op(2, 0), start + 14, EXPECT_ANY);
+    for (int op = 0; op < 40; op++)
+      push_vector(21, SET_FMA, KIND_MAIN, 2, start + 2 + op, EXPECT_ANY);
+    drain(800);
+  end
+
+  // Set, clear, set and clear of tile 6 back to back, with FMAs and a
+  // divide streaming to it, with and without status reads between
+  for (int variant = 0; variant < 2; variant++) begin
+    start = cycle + 4;
+    for (int step = 0; step < 4; step++) begin
+      push_custom(0, cfg_fence_op(step % 2 == 0 ? 16'h0040 : 16'h0000), start + step, EXPECT_ANY);
+      if (variant == 1)
+        push_custom(0, cfg_read_op(2, 0), start + step, EXPECT_ANY);
+    end
+    push_vector(13, SET_DIVSQRT, KIND_DIV, 2, start + 3, EXPECT_ANY);
+    for (int op = 0; op < 60; op++) begin
+      push_vector(10, SET_FMA, KIND_MAIN, 2, start + op, EXPECT_ANY);
+      push_vector(11, SET_RANDOM, KIND_MAIN, 2, start + 2 * op, EXPECT_ANY);
+    end
+    drain(1000);
+  end
+
+  // Core 0 fills all but one of its tags with replays to the tile it
+  // fenced and must still send the packets that read and clear the fence
+  start = cycle + 4;
+  push_custom(0, cfg_fence_op(16'h0002), start, EXPECT_ACCEPT);
+  for (int op = 0; op < TAGS - 1; op++)
+    push_vector(0, SET_FMA, KIND_MAIN, 1, start + 12, EXPECT_ANY);
+  push_custom(0, cfg_read_op(2, 0), start + 12, EXPECT_ANY);
+  push_custom(0, cfg_fence_op(16'h0000), start + 12, EXPECT_ANY);
+  drain(1000);
+
+  // Fence of stalled tiles whose quotients wait for queue room, with the
+  // status word read back to back while they drain
+  for (int round = 0; round < 4; round++) begin
+    mask = '0;
+    for (int group = 0; group < group_total; group++)
+      mask[group * 4 + (group + round + 1) % 4] = 1'b1;
+    start = cycle + 120;
+    push_custom(0, cfg_fence_op(mask), start, EXPECT_ACCEPT);
+    for (int read = 0; read < 8; read++)
+      push_custom(0, cfg_read_op(2, 0), start + 1, EXPECT_ANY);
+    push_custom(0, cfg_fence_op(16'h0000), start + 90, EXPECT_ANY);
+    for (int read = 0; read < 3; read++)
+      push_custom(0, cfg_read_op(2, 0), start + 91, EXPECT_ANY);
+    repeat (300) begin
+      for (int group = 0; group < group_total; group++) begin
+        stall_feed(group, 7, (group + round + 1) % 4, 1, -1);
+        if (cycle % 12 == 0 && source_count[group * PORTS + 4] == 0)
+          push_vector(group * PORTS + 4, SET_DIVSQRT, KIND_DIV, (group + round + 1) % 4, 0, EXPECT_ANY);
+      end
+      tick();
+    end
+    drain(2000);
+  end
+endtask
+
+// ============================================================================
+// config
+// ============================================================================
+function automatic op_t foreign_cfg_op(int core, logic [4:0] opcode, int tile);
+  op_t op = undefined_op(core, tile);
+  op.opcode = opcode;
+  op.rm     = 3'(random_below(5));
+  return op;
+endfunction
+
+task automatic run_config();
+  int start;
+  int core;
+  load_vectors(SET_RANDOM);
+  load_vectors(SET_FMA);
+
+  // Counters after colliding traffic
+  for (int i = 1; i < 16; i++) begin
+    core_rate[i]    = 60;
+    replay_delay[i] = i % 3;
+  end
+  repeat (200) begin
+    for (int i = 1; i < 16; i++)
+      feed(i, SET_RANDOM, KIND_MAIN, -1, 2);
+    tick();
+  end
+  set_cores(100, 0);
+  drain(1500);
+  read_all_counters();
+
+  // Back-to-back packets, the second NACKed while busy
+  start = cycle + 3;
+  push_custom(0, cfg_read_op(2, 0), start, EXPECT_ACCEPT);
+  push_custom(0, cfg_read_op(0, 3), start + 1, EXPECT_NACK);
+  drain(200);
+  start = cycle + 3;
+  push_custom(0, cfg_fence_op(16'h0F0F), start, EXPECT_ACCEPT);
+  push_custom(0, cfg_read_op(2, 0), start + 1, EXPECT_NACK);
+  push_custom(0, cfg_fence_op(16'h0000), start + 2, EXPECT_ANY);
+  drain(200);
+
+  // Busy clears at the edge that takes the response
+  start = cycle + 3;
+  push_custom(0, cfg_read_op(1, 7), start, EXPECT_ACCEPT);
+  push_custom(0, cfg_read_op(2, 0), start + CFG_LATENCY - 1, EXPECT_ACCEPT);
+  drain(200);
+  start = cycle + 3;
+  push_custom(0, cfg_read_op(0, 9), start, EXPECT_ACCEPT);
+  push_custom(0, cfg_read_op(3, 9), start + CFG_LATENCY - 2, EXPECT_NACK);
+  drain(200);
+
+  // Reads while core 0 streams FMAs and its group collides
+  for (int i = 1; i < 8; i++)
+    core_rate[i] = 50;
+  start = cycle + 2;
+  for (int op = 0; op < 240; op++)
+    if (op % 12 == 5 || op % 12 == 6)
+      push_custom(0, cfg_read_op(random_below(4), random_below(8)), start + op, EXPECT_ANY);
+    else if (op % 12 == 11)
+      push_custom(0, cfg_fence_op(16'h0000), start + op, EXPECT_ANY);
+    else
+      push_vector(0, SET_FMA, KIND_MAIN, op % 4, start + op, EXPECT_ANY);
+  while (source_count[0] != 0) begin
+    for (int i = 1; i < 8; i++)
+      feed(i, SET_RANDOM, KIND_MAIN, -1, 2);
+    tick();
+  end
+  set_cores(100, 0);
+  drain(1500);
+
+  // Configuration opcodes from other cores are undefined tile operations
+  for (int i = 0; i < 62; i++) begin
+    core = 1 + i % 31;
+    push_custom(core, foreign_cfg_op(core, i < 31 ? OP_CFG_FENCE : OP_CFG_READ, random_below(4)), 0, EXPECT_ANY);
+  end
+  drain(500);
+endtask
+
+// ============================================================================
+// reset
+// ============================================================================
+
+// Quiet reset of low_cycles with requests around it. Cores 5 and 6 present
+// on the last edges that are arbitrated normally and in reset; cores 1 and
+// 14 in the last NACKed cycle; cores 2 and 17 in the first cycle arbitrated
+// normally again; cores 0, 15, 16 and 31 in the first cycle after the
+// internal reset ends.
+task automatic reset_episode(int low_cycles, int core0_packet);
+  int first_edge;
+  int margin = 3;
+  int low_edge = cycle + 1 + margin;
+  int open_cycle = low_edge + low_cycles + 2;
+  push_vector(3, SET_FMA, KIND_MAIN, 3, low_edge - 2, EXPECT_ACCEPT);
+  push_custom(0, cfg_read_op(2, 0), low_edge - 1, EXPECT_ACCEPT);
+  push_vector(5, SET_FMA, KIND_MAIN, 1, low_edge + 1, EXPECT_ACCEPT);
+  push_vector(6, SET_FMA, KIND_MAIN, 2, low_edge + 2, EXPECT_NACK);
+  push_vector(1, SET_FMA, KIND_MAIN, 3, open_cycle - 1, EXPECT_NACK);
+  push_vector(14, SET_FMA, KIND_MAIN, 2, open_cycle - 1, EXPECT_NACK);
+  push_vector(2, SET_FMA, KIND_MAIN, 1, open_cycle, EXPECT_ACCEPT);
+  push_vector(17, SET_FMA, KIND_MAIN, 1, open_cycle, EXPECT_ACCEPT);
+  if (core0_packet == 0)
+    push_vector(0, SET_FMA, KIND_MAIN, 0, open_cycle + 1, EXPECT_ACCEPT);
+  else if (core0_packet == 1)
+    push_custom(0, cfg_fence_op(16'h1008), open_cycle + 1, EXPECT_ACCEPT);
+  else
+    push_custom(0, cfg_read_op(2, 0), open_cycle + 1, EXPECT_ACCEPT);
+  push_vector(15, SET_FMA, KIND_MAIN, 3, open_cycle + 1, EXPECT_ACCEPT);
+  push_vector(16, SET_FMA, KIND_MAIN, 0, open_cycle + 1, EXPECT_ACCEPT);
+  push_vector(31, SET_FMA, KIND_MAIN, 3, open_cycle + 1, EXPECT_ACCEPT);
+  wait_cycles(margin);
+  pulse_reset(low_cycles, first_edge);
+  $display("core_rst_n low at edges %0d to %0d, internal reset in cycles %0d to %0d",
+           first_edge, first_edge + low_cycles - 1, first_edge + RESET_DEPTH - 1, first_edge + low_cycles + 2);
+  if (first_edge != low_edge)
+    fail($sformatf("reset began at edge %0d, planned %0d", first_edge, low_edge));
+  drain(600);
+endtask
+
+task automatic run_reset();
+  int first_edge;
+  load_vectors(SET_DIRECTED);
+  load_vectors(SET_RANDOM);
+  load_vectors(SET_FMA);
+  load_vectors(SET_DIVSQRT);
+  set_cores(100, 0);
+
+  // Reset in mid-traffic with results in every queue
+  repeat (250) begin
+    for (int group = 0; group < group_total; group++)
+      stall_feed(group, 7, group, 1, -1);
+    for (int group = 0; group < group_total; group++)
+      for (int port = 4; port < 7; port++)
+        feed(group * PORTS + port, SET_RANDOM, KIND_ANY, -1, 2);
+    if (cycle % 50 == 0 && source_count[0] == 0)
+      push_custom(0, cfg_read_op(random_below(3), random_below(TILES)), 0, EXPECT_ANY);
+    tick();
+  end
+  core_rst_n = 1'b0;
+  repeat (3) begin
+    for (int group = 0; group < group_total; group++)
+      stall_feed(group, 7, group, 1, -1);
+    tick();
+  end
+  core_rst_n = 1'b1;
+  repeat (150) begin
+    for (int group = 0; group < group_total; group++)
+      stall_feed(group, 7, group, 1, -1);
+    tick();
+  end
+  drain(2000);
+
+  // Requests at the edges of quiet resets
+  reset_episode(RESET_MIN_LOW, 0);
+  reset_episode(3, 1);
+  push_custom(0, cfg_read_op(2, 0), 0, EXPECT_ANY);
+  push_custom(0, cfg_fence_op(16'h0000), 0, EXPECT_ANY);
+  drain(300);
+  reset_episode(5, 2);
+
+  // A pulse under the minimum low time, then a full reset
+  short_pulse_expected = 1'b1;
+  checks_on = 1'b0;
+  pulse_reset(1, first_edge);
+  wait_cycles(8);
+  if (short_pulses_caught != 1)
+    fail($sformatf("the minimum low time check caught %0d short pulses, expected 1", short_pulses_caught));
+  else
+    $display("short reset pulse at edge %0d caught by the minimum low time check", first_edge);
+  short_pulse_expected = 1'b0;
+  checks_resume_on_reset = 1'b1;
+  pulse_reset(3, first_edge);
+  wait_cycles(RESET_DEPTH + 3);
+  checks_resume_on_reset = 1'b0;
+  if (!checks_on)
+    fail("checks did not resume after the full reset");
+  repeat (150) begin
+    for (int core = 1; core < core_total; core++)
+      feed(core, SET_RANDOM, KIND_MAIN, -1, 1);
+    tick();
+  end
+  drain(1500);
+endtask
+
+// ============================================================================
+// arbiter_fairness
+// ============================================================================
+
+// A core that replays every R cycles against k cores that present every
+// cycle is NACKed at most ceil(k/R) times: each grant moves the pointer to
+// the next flagged port, so it reaches the replaying port within k grants
+// and holds there until that port presents again.
+task automatic run_arbiter_fairness();
+  int streamer_first [4] = '{0, 8, 16, 24};
+  int streamer_count [4] = '{2, 7, 3, 2};
+  int replayer       [4] = '{2, 15, 19, 27};
+  int period         [4] = '{4, 4, 3, 6};
+  int bound          [4];
+  int tile;
+  int core;
+  load_vectors(SET_FMA);
+  set_cores(100, 0);
+  for (int group = 0; group < group_total; group++) begin
+    bound[group] = (streamer_count[group] + period[group] - 1) / period[group];
+    replay_delay[replayer[group]] = period[group] - 2;
+    strict_tile[group * 5] = 1'b1;
+    max_nacks[replayer[group]] = 0;
+  end
+  repeat (600) begin
+    for (int group = 0; group < group_total; group++) begin
+      tile = group;
+      for (int i = 0; i < streamer_count[group]; i++) begin
+        core = group == 3 && i == 0 ? 31 : streamer_first[group] + i;
+        feed(core, SET_FMA, KIND_MAIN, tile, 2);
+      end
+      core = replayer[group];
+      if (core_quiet[core])
+        push_vector(core, SET_FMA, KIND_MAIN, tile, cycle + 1 + random_below(3), EXPECT_ANY);
+    end
+    tick();
+  end
+  drain(1000);
+  clear_strict();
+  for (int group = 0; group < group_total; group++) begin
+    $display("core %0d replaying every %0d cycles against %0d cores: at most %0d NACKs, bound %0d",
+             replayer[group], period[group], streamer_count[group], max_nacks[replayer[group]], bound[group]);
+    assert (max_nacks[replayer[group]] <= bound[group])
+      else $error("core %0d NACKed %0d times in a row", replayer[group], max_nacks[replayer[group]]);
+    if (max_nacks[replayer[group]] == 0)
+      fail($sformatf("core %0d was never NACKed, so the case was not reached", replayer[group]));
+  end
+endtask
+
+// ============================================================================
+// workload
+// ============================================================================
+task automatic run_workload();
+  int   start;
+  int   offset = -1;
+  int   latency;
+  int   window = 2400;
+  real  rate;
+  int   streamer [16];
+  load_vectors(SET_FMA);
+  set_cores(100, 0);
+  strict_latency = 1'b1;
+  for (int tile = 0; tile < tile_total; tile++)
+    strict_tile[tile] = 1'b1;
+
+  // Lone FMA: decision offset and latency
+  start = cycle + 2;
+  push_vector(1, SET_FMA, KIND_MAIN, 0, start, EXPECT_ACCEPT);
+  wait_until(start);
+  for (int i = 1; i <= DECISION_LIMIT + 2 && offset < 0; i++) begin
+    tick();
+    if (req_accept[1] === 1'b1 || req_nack[1] === 1'b1)
+      offset = cycle - start;
+  end
+  drain(100);
+  latency = last_latency[1];
+  assert (offset >= 0 && offset <= DECISION_LIMIT)
+    else $error("decision offset %0d over the limit of %0d", offset, DECISION_LIMIT);
+  assert (latency <= LATENCY_LIMIT)
+    else $error("uncontended FMA latency %0d over the limit of %0d", latency, LATENCY_LIMIT);
+  if (offset != DECISION_OFFSET)
+    fail($sformatf("decision offset %0d, expected %0d", offset, DECISION_OFFSET));
+  if (latency != FMA_LATENCY)
+    fail($sformatf("uncontended FMA latency %0d, expected %0d", latency, FMA_LATENCY));
+
+  // Four cores a group, each streaming to its own tile
+  for (int tile = 0; tile < tile_total; tile++)
+    streamer[tile] = (tile / 4) * PORTS + (tile % 4) * 2 + (tile / 4) % 2;
+  window_first = cycle + 40;
+  window_last  = window_first + window - 1;
+  grants_in_window = 0;
+  while (cycle <= window_last) begin
+    for (int tile = 0; tile < tile_total; tile++)
+      feed(streamer[tile], SET_FMA, KIND_MAIN, tile % 4, 2);
+    tick();
+  end
+  drain(200);
+  rate = real'(grants_in_window) / real'(window);
+  $display("FIGURE fma_per_cycle %.3f", rate);
+  $display("FIGURE fma_latency_cycles %0d", latency);
+  $display("FIGURE ack_offset_cycles %0d", offset);
+  if (rate < 16.0)
+    fail($sformatf("sustained rate %.3f FMAs a cycle, under 16", rate));
+  strict_latency = 1'b0;
+  clear_strict();
+endtask
+
+// ============================================================================
+// undefined_ops
+// ============================================================================
+
+// Undefined opcodes, configuration opcodes from cores 1 to 31 and reserved
+// rounding modes, FDIV and FSQRT included, all run in the main pipe at the
+// FMA latency.
+task automatic run_undefined_ops();
+  int core;
+  set_cores(100, 0);
+  strict_latency = 1'b1;
+  for (int tile = 0; tile < tile_total; tile++)
+    strict_tile[tile] = 1'b1;
+  for (int round = 0; round < 2; round++) begin
+    repeat (80) begin
+      for (int tile = 0; tile < tile_total; tile++) begin
+        core = (tile / 4) * PORTS + (tile % 4) + 4 * round;
+        if (source_count[core] < 2)
+          push_custom(core, undefined_op(core, tile % 4), 0, EXPECT_ANY);
+      end
+      tick();
+    end
+    drain(300);
+  end
+  strict_latency = 1'b0;
+  clear_strict();
+  repeat (200) begin
+    for (int i = 0; i < core_total; i++)
+      if (source_count[i] < 2 && random_below(2) == 0)
+        push_custom(i, undefined_op(i, random_below(4)), 0, EXPECT_ANY);
+    tick();
+  end
+  drain(1000);
+endtask
