@@ -35,7 +35,7 @@ four-state-top: $(FOUR_STATE_TOP_NETLIST) $(FOUR_STATE_TILE_NETLIST) $(CHECKS)/c
 # Each level is measured on the last database of its flow. The top's run
 # reads the tile's instance count and insertion delay from the tile's run.
 TARGETS_TILE_DB ?= $(TILE)/10_final.odb
-TARGETS_TOP_DB  ?= $(or $(TOP),build/smelt_fpu)/5_place.odb
+TARGETS_TOP_DB  ?= $(or $(TOP),build/smelt_fpu)/$(or $(TOP_LAST_STAGE),5_place).odb
 
 # $(call measure_targets,LEVEL,DATABASE,SETTINGS)
 measure_targets = TARGETS_LEVEL=$(1) TARGETS_DB=$(2) TARGETS_FIGURES=$(CHECKS)/targets_$(1).txt $(3) \

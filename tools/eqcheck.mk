@@ -16,15 +16,16 @@ EQUIV_LIBS     = $(SS_LIBS)
 # Netlists under proof
 # ----------------------------------------------------------------------------
 # Last stage of each flow. The stages in EQUIV_WRITTEN leave a netlist of
-# their own, and any other stage's netlist is written from its database.
+# their own, as does any stage whose netlist lies beside its database, and
+# any other stage's netlist is written from its database.
 EQUIV_TILE_STAGE ?= 10_final
-EQUIV_TOP_STAGE  ?= 5_place
+EQUIV_TOP_STAGE  ?= $(or $(TOP_LAST_STAGE),5_place)
 EQUIV_WRITTEN    := 1_synth 10_final
 
 EQUIV_TILE_BUDGET ?= 900
 EQUIV_TOP_BUDGET  ?= 1800
 
-equiv_netlist = $(if $(filter $(2),$(EQUIV_WRITTEN)),$(1)/$(2).v,$(1)/equiv/$(2).v)
+equiv_netlist = $(if $(filter $(2),$(EQUIV_WRITTEN))$(wildcard $(1)/$(2).v),$(1)/$(2).v,$(1)/equiv/$(2).v)
 
 EQUIV_TILE_NETLIST := $(call equiv_netlist,$(EQUIV_TILE_DIR),$(EQUIV_TILE_STAGE))
 EQUIV_TOP_NETLIST  := $(call equiv_netlist,$(EQUIV_TOP_DIR),$(EQUIV_TOP_STAGE))

@@ -5,6 +5,17 @@
 THREADS := 4
 
 # ----------------------------------------------------------------------------
+# Installed tools
+# ----------------------------------------------------------------------------
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
+
+.PHONY: tools-check
+tools-check:
+	@for tool in $(TOOL_COMMANDS); do \
+	    command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; \
+	done
+
+# ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 # $(call synthesize,TOP,OUT_DIR,SDC,INCLUDE_DIR,FILES[,BLACKBOX,BLACKBOX_LIB])
