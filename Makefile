@@ -168,14 +168,31 @@ tile_check = CHECK_LEVEL=fpu_tile CHECK_STAGE=$(1) CHECK_DEF=$(2) \
              CHECK_SETTINGS=$(TILE_FLOW)/settings.tcl CHECK_SITES=$(TILE)/reports/6_bitslice_sites.tsv \
              $(call layout,scripts/check_floorplan.tcl,$(TILE)/logs/check_$(1).log)
 
-check-floorplan-tile: $(TILE)/7_place.odb
+# The floorplan is held to the targets before placement, and the placed and
+# routed tile keep them, with the chains and bit-slice sites added.
+check-floorplan-tile: $(TILE)/7_place.odb $(TILE)/10_final.def
 	@$(call tile_check,floorplan,$(TILE)/6_bitslice.def); status=$$?; grep -E '^(FAIL|pass|CHECK)' $(TILE)/logs/check_floorplan.log; exit $$status
 	@$(call tile_check,placed,$(TILE)/7_place.def); status=$$?; grep -E '^(FAIL|pass|CHECK)' $(TILE)/logs/check_placed.log; exit $$status
+	@$(call tile_check,routed,$(TILE)/10_final.def); status=$$?; grep -E '^(FAIL|pass|CHECK)' $(TILE)/logs/check_routed.log; exit $$status
 
 # ----------------------------------------------------------------------------
 # Top level
 # ----------------------------------------------------------------------------
 -include flow/top/top.mk
+
+# The top's last stage is the highest-numbered stage file that a target of
+# top.mk names, such as place-top for 5_place.odb. CI builds that target.
+top_stage_targets = $(shell sed -n 's/^\([a-z][a-z-]*-top\):[[:space:]]*\$$(TOP)\/\([0-9][0-9a-z_]*\)\..*/\2 \1/p' \
+                    flow/top/top.mk 2>/dev/null | sort -t_ -k1,1n -k2,2n | tail -1)
+TOP_LAST        := $(top_stage_targets)
+TOP_CI_TARGET   ?= $(word 2,$(TOP_LAST))
+TOP_LAST_STAGE  ?= $(shell sed -n 's/^$(TOP_CI_TARGET):[[:space:]]*\$$(TOP)\/\([0-9][0-9a-z_]*\)\..*/\1/p' flow/top/top.mk 2>/dev/null)
+
+# The top counts as routed once its last stage is a routing or final stage.
+top_routed = $(filter %route %final,$(TOP_LAST_STAGE))
+
+# Every check target of top.mk, such as its floorplan and scan checks
+TOP_CHECKS := $(shell sed -n 's/^\(check-[a-z-]*-top\):.*/\1/p' flow/top/top.mk 2>/dev/null)
 
 # ----------------------------------------------------------------------------
 # Testbench
@@ -193,24 +210,138 @@ bench: $(TOP_RTL) tb/smelt_fpu_tb.sv
 	done; exit $$status
 
 # ----------------------------------------------------------------------------
+# Protocol model
+# ----------------------------------------------------------------------------
+.PHONY: model
+model:
+	@command -v rumur > /dev/null || { echo "make model needs rumur, the Murphi model checker (Debian package rumur)"; exit 1; }
+	MODEL_WORK=$(abspath build/model) MODEL_THREADS=$(THREADS) sh model/protocol/run.sh
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 SIGNOFF := signoff run -j $(THREADS)
 
-.PHONY: signoff early-tile signoff-tile
+.PHONY: signoff early-tile signoff-tile signoff-checks
 early-tile: $(TILE)/7_place.odb
 	$(SIGNOFF) signoff/fpu_tile.toml --early $(TILE)/7_place.def
 
-signoff-tile: final-tile
+signoff-tile: final-tile views-tile
 	$(SIGNOFF) signoff/fpu_tile.toml
 
-signoff: signoff-tile $(if $(wildcard flow/top/top.mk),signoff-top)
+# The whole run of each level, tile first, then the project's own checks.
+# Every part runs even when one before it fails, and any failure fails the
+# target.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-tile || status=1; \
+	$(if $(wildcard flow/top/top.mk),$(MAKE) --no-print-directory $(TOP_CI_TARGET) signoff-top || status=1;) \
+	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
+	exit $$status
+
+signoff-checks: check-floorplan-tile $(TOP_CHECKS) four-state ci-gate \
+                $(if $(wildcard tools/flat.mk),scan-shift flat-timing)
 
 # ----------------------------------------------------------------------------
 # Equivalence and design checks
 # ----------------------------------------------------------------------------
 -include tools/eqcheck.mk
 -include tools/checks.mk
+-include tools/flat.mk
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The block's LEF, netlist, parasitics and timing models are written from
+# the top's last database, one corner a session, as for the tile.
+HANDOFF   := build/handoff
+TOP_VIEWS  = $(TOP)/views
+TOP_FINAL  = $(TOP)/$(TOP_LAST_STAGE)
+
+# $(call block_views,CORNER,LIBRARY_CORNER)
+block_views = VIEW_DESIGN=smelt_fpu VIEW_DB=$(TOP_FINAL).odb VIEW_CORNER=$(1) VIEW_DIR=$(TOP_VIEWS) \
+              VIEW_SDC=$(TOP_SDC) VIEW_CLOCK_TREE=1 VIEW_LIBS="$($(2)_LIBS) $(TILE)/fpu_tile_$(1).lib" \
+              $(call layout,scripts/block_views.tcl,$(TOP)/logs/handoff_views_$(1).log) \
+              || { tail -5 $(TOP)/logs/handoff_views_$(1).log; exit 1; }
+
+$(TOP)/views/smelt_fpu.lef $(TOP)/views/smelt_fpu.v $(TOP)/views/smelt_fpu_ss.lib $(TOP)/views/smelt_fpu_ss.spef &: \
+        $(TOP)/$(TOP_LAST_STAGE).odb $(TILE)/fpu_tile_ss.lib scripts/block_views.tcl $(TOP_SDC)
+	@$(call block_views,ss,SS)
+
+$(TOP)/views/smelt_fpu_ff.lib: $(TOP)/$(TOP_LAST_STAGE).odb $(TILE)/fpu_tile_ff.lib scripts/block_views.tcl $(TOP_SDC)
+	@$(call block_views,ff,FF)
+
+# Each view is taken from the build under its hand-off name. A view that
+# the flow has not made yet is listed and fails the target.
+HANDOFF_VIEWS = $(TOP_FINAL).gds:smelt_fpu.gds \
+                $(TOP_VIEWS)/smelt_fpu.lef:smelt_fpu.lef \
+                $(TOP_VIEWS)/smelt_fpu.v:smelt_fpu.v \
+                $(TILE)/10_final.v:fpu_tile.v \
+                $(TOP_VIEWS)/smelt_fpu_ss.lib:smelt_fpu_ss.lib \
+                $(TOP_VIEWS)/smelt_fpu_ff.lib:smelt_fpu_ff.lib \
+                $(TOP_VIEWS)/smelt_fpu_ss.spef:smelt_fpu.spef \
+                $(TILE)/parasitics/10_final.spef:fpu_tile.spef \
+                constraints/smelt_fpu.func.sdc:smelt_fpu.func.sdc \
+                constraints/smelt_fpu.shift.sdc:smelt_fpu.shift.sdc
+
+.PHONY: handoff
+handoff: final-tile views-tile $(TOP_CI_TARGET) $(TOP)/views/smelt_fpu.lef $(TOP)/views/smelt_fpu_ff.lib
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	@missing=0; for view in $(HANDOFF_VIEWS); do \
+	    source=$${view%%:*}; name=$${view#*:}; \
+	    if [ -f $$source ]; then cp $$source $(HANDOFF)/$$name; echo "handoff $$name from $$source"; \
+	    else echo "handoff $$name MISSING ($$source not built)"; missing=1; fi; \
+	done; exit $$missing
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# scripts/ci.sh runs the steps below in order, stops at the first that
+# fails and prints each step's result and time.
+.PHONY: ci ci-function ci-flow-tile ci-flow-top ci-early ci-floorplan ci-gate
+ci:
+	@scripts/ci.sh
+
+# The tile's testbench is the top's, bound to one tile instance, so the
+# top's bench and mutants cover it and the tile's run stops at its design.
+ci-function:
+	$(SIGNOFF) signoff/fpu_tile.toml --only lock,design --out build/signoff/ci_fpu_tile_function
+	$(SIGNOFF) signoff/smelt_fpu.toml --only lock,design,bench,mutants --out build/signoff/ci_smelt_fpu_function
+
+ci-flow-tile: final-tile views-tile
+ci-flow-top: $(TOP_CI_TARGET)
+ci-early: early-tile early-top
+
+ci-floorplan: check-floorplan-tile $(TOP_CHECKS)
+
+# ----------------------------------------------------------------------------
+# Report gate
+# ----------------------------------------------------------------------------
+$(TILE)/reports/10_final_routing.rpt: $(TILE)/10_final.odb scripts/route_report.tcl
+	@ROUTE_DB=$< ROUTE_REPORT=$@ $(call layout,scripts/route_report.tcl,$(TILE)/logs/routing.log) \
+	    || { tail -5 $(TILE)/logs/routing.log; exit 1; }
+
+ifneq ($(TOP_LAST_STAGE),)
+$(TOP)/reports/$(TOP_LAST_STAGE)_routing.rpt: $(TOP)/$(TOP_LAST_STAGE).odb scripts/route_report.tcl
+	@ROUTE_DB=$< ROUTE_REPORT=$@ $(call layout,scripts/route_report.tcl,$(TOP)/logs/routing.log) \
+	    || { tail -5 $(TOP)/logs/routing.log; exit 1; }
+endif
+
+TOP_DRC_REPORT = $(or $(firstword $(wildcard $(TOP)/reports/*route_drc.rpt)),$(TOP)/reports/route_drc.rpt)
+
+GATE_TILE = --slack fpu_tile=$(TILE)/reports/10_final.rpt \
+            --drc fpu_tile=$(TILE)/reports/9_2_route_drc.rpt \
+            --routing fpu_tile=$(TILE)/reports/10_final_routing.rpt \
+            --targets fpu_tile=$(CHECKS)/targets_fpu_tile.log
+GATE_TOP  = --slack smelt_fpu=$(TOP)/reports/$(TOP_LAST_STAGE).rpt \
+            --targets smelt_fpu=$(CHECKS)/targets_smelt_fpu.log \
+            $(if $(top_routed),--drc smelt_fpu=$(TOP_DRC_REPORT) \
+                 --routing smelt_fpu=$(TOP)/reports/$(TOP_LAST_STAGE)_routing.rpt)
+
+ci-gate: $(CHECKS)/targets_fpu_tile.txt $(TILE)/reports/10_final_routing.rpt \
+         $(if $(TOP_LAST_STAGE),$(CHECKS)/targets_smelt_fpu.txt) \
+         $(if $(top_routed),$(TOP)/reports/$(TOP_LAST_STAGE)_routing.rpt)
+	@python3 scripts/ci_gate.py --pending signoff/pending $(GATE_TILE) $(if $(TOP_LAST_STAGE),$(GATE_TOP))
 
 # ----------------------------------------------------------------------------
 # Everything

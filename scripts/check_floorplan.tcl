@@ -83,7 +83,7 @@ set cell_area 0.0
 set outside   {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master isPad]} continue
+    if {[$master isBlock] || [$master isPad] || [$master getType] eq "CORE_SPACER"} continue
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
     set box [$inst getBBox]
@@ -172,12 +172,20 @@ if {[llength $wrong]} {
 # Routing layers
 # ----------------------------------------------------------------------------
 # The DEF text is read, since wires, special wires and pins all name their
-# layer after ROUTED, NEW, FIXED, COVER or LAYER. Track lines are skipped.
+# layer after ROUTED, NEW, FIXED, COVER or LAYER. Track lines are skipped,
+# and so is the clock tree's non-default rule, which lists a width for every
+# layer of the kit whether or not a wire uses it.
 set top_number [layer_number $tile_top_layer]
 set text [open $def_file]
 set high {}
+set in_rules 0
 while {[gets $text line] >= 0} {
-    if {[string match TRACKS* $line]} continue
+    if {[string match NONDEFAULTRULES* $line]} { set in_rules 1 }
+    if {[string match "END NONDEFAULTRULES*" $line]} {
+        set in_rules 0
+        continue
+    }
+    if {$in_rules || [string match TRACKS* $line]} continue
     foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW|FIXED|COVER|LAYER)\s+(M[0-9]+|Pad)\M} $line] {
         if {[layer_number $layer] > $top_number} { lappend high $layer }
     }
@@ -216,20 +224,72 @@ if {[llength $turned]} {
 # Scan chains
 # ----------------------------------------------------------------------------
 # Each chain is traced from its scan_in port through SI and QN of the scan
-# flops to its scan_out port.
+# flops to its scan_out port. Port, repair and hold buffers and inverters
+# may sit between two links, and the gate that holds scan_out low in the
+# functional mode sits at the end. Cells with one signal input and one
+# output are found in the libraries and passed through, as is that gate.
+set through_masters [dict create $scan_out_gate 1]
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        set inputs  0
+        set outputs 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] ne "SIGNAL"} continue
+            switch [$mterm getIoType] {
+                INPUT  { incr inputs }
+                OUTPUT { incr outputs }
+            }
+        }
+        if {$inputs == 1 && $outputs == 1} {
+            dict set through_masters [$master getName] 1
+        }
+    }
+}
+
+# Scan flops and scan_out ports reached forward from a net.
+proc chain_links {net} {
+    set found {}
+    set nets  [list $net]
+    set seen  {}
+    while {[llength $nets]} {
+        set net  [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} { lappend found $bterm }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master]} {
+                if {[[$iterm getMTerm] getName] eq "SI"} { lappend found $inst }
+                continue
+            }
+            if {![dict exists $::through_masters $master]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Flops from a scan_in port to a scan_out port, or -1 where the chain
+# breaks, forks or loops.
 proc chain_length {start} {
     set net    [$start getNet]
     set length 0
     set seen   {}
     while {$net ne "NULL"} {
-        foreach bterm [$net getBTerms] {
-            if {[string match scan_out* [$bterm getName]]} { return $length }
-        }
-        set next "NULL"
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst] }
-        }
-        if {$next eq "NULL" || [dict exists $seen [$next getName]]} { return -1 }
+        set links [chain_links $net]
+        if {[llength $links] != 1} { return -1 }
+        set next [lindex $links 0]
+        if {[$next getTypeName] eq "dbBTerm"} { return $length }
+        if {[dict exists $seen [$next getName]]} { return -1 }
         dict set seen [$next getName] 1
         incr length
         set net [[$next findITerm QN] getNet]
@@ -237,7 +297,7 @@ proc chain_length {start} {
     return -1
 }
 
-if {$stage eq "placed"} {
+if {$stage ne "floorplan"} {
     set flops 0
     foreach inst [$block getInsts] {
         if {[string match SDFH* [[$inst getMaster] getName]]} { incr flops }
@@ -264,7 +324,7 @@ if {$stage eq "placed"} {
 # ----------------------------------------------------------------------------
 # Bit-slice sites
 # ----------------------------------------------------------------------------
-if {$stage eq "placed"} {
+if {$stage ne "floorplan"} {
     set sites [open $::env(CHECK_SITES)]
     gets $sites
     set checked 0
