@@ -23,6 +23,44 @@ function automatic void stall_feed(int group, int victim_port, int target, int f
     feed(group * PORTS + port, filler_set < 0 ? random_below(3) : filler_set, KIND_MAIN, target, 2);
 endfunction
 
+// FMA-class directed vectors sorted by their result, so that a stalled
+// pipe holds neighbours whose special cases differ
+function automatic void sort_classes();
+  logic [151:0] word;
+  int           kind;
+  for (int i = 0; i < 3; i++) begin
+    class_count[i] = 0;
+    class_next[i]  = 0;
+  end
+  for (int i = 0; i < vector_count[SET_DIRECTED]; i++) begin
+    word = directed_vectors[i];
+    if (word[148:144] > 5'd6 || word[138:136] > 3'd4)
+      continue;
+    if (word[39:8] == CANONICAL_NAN)
+      kind = 0;
+    else if (word[38:31] == 8'd0)
+      kind = 1;
+    else
+      kind = 2;
+    class_index[kind][class_count[kind]] = i;
+    class_count[kind]++;
+  end
+  for (int i = 0; i < 3; i++)
+    if (class_count[i] == 0)
+      fail($sformatf("directed vectors hold no multiply-add of result class %0d", i));
+endfunction
+
+function automatic int class_vector(int kind);
+  int index = class_index[kind][class_next[kind]];
+  class_next[kind] = (class_next[kind] + 1) % class_count[kind];
+  return index;
+endfunction
+
+function automatic void feed_mixed(int core, int tile, int depth);
+  while (source_count[core] < depth)
+    push_index(core, SET_DIRECTED, class_vector(random_below(3)), tile, 0, EXPECT_ANY);
+endfunction
+
 function automatic void clear_strict();
   for (int tile = 0; tile < tile_total; tile++)
     strict_tile[tile] = 1'b0;
@@ -273,6 +311,10 @@ endtask
 // so quotients and FMA results meet a queue of three.
 task automatic run_queue_stall();
   int target;
+  int start;
+  int step;
+  int offset = 8;
+  int burst = 0;
   int stalled [TILES];
   load_vectors(SET_DIRECTED);
   load_vectors(SET_FMA);
@@ -301,6 +343,47 @@ task automatic run_queue_stall();
     $display("tile %0d refused every request in %0d cycles", tile, stalled[tile]);
     if (stalled[tile] == 0)
       fail($sformatf("tile %0d never stalled", tile));
+  end
+
+  // Bursts that stall the pipe while it is full. The victim's divides go to
+  // the other three tiles, and its quotients then hold its port while its
+  // burst of four FMAs reaches the head of the target tile, which the
+  // fillers keep full of ops whose special cases differ from their
+  // neighbours'. The fillers pause before each burst so that the queue
+  // starts low, and the burst offset sweeps over six cycles because the
+  // divide latency is left to the implementation. The target tile holds
+  // no divide, so its issue_ready is checked exactly in every cycle.
+  sort_classes();
+  for (int phase = 0; phase < 4; phase++) begin
+    start = cycle;
+    while (cycle < start + 2400) begin
+      step = (cycle - start) % 32;
+      if (step == 0) begin
+        offset = 8 + burst % 6;
+        burst++;
+        for (int group = 0; group < group_total; group++) begin
+          target = (group + phase) % 4;
+          for (int i = 0; i < 3; i++)
+            push_vector(group * PORTS + 7, SET_DIVSQRT, KIND_DIV, (target + 1 + i) % 4, cycle + 1 + i, EXPECT_ANY);
+          for (int i = 0; i < 4; i++)
+            push_vector(group * PORTS + 7, SET_FMA, KIND_MAIN, target, cycle + offset + i, EXPECT_ANY);
+        end
+      end
+      if (step < offset - 6 || step >= offset)
+        for (int group = 0; group < group_total; group++)
+          for (int port = 1; port < 4; port++)
+            feed_mixed(group * PORTS + port, (group + phase) % 4, 1);
+      tick();
+    end
+    drain(2000);
+  end
+  for (int tile = 0; tile < tile_total; tile++) begin
+    $display("tile %0d: %0d requests checked against the ready rules, %0d with the queue full and S4 empty, %0d holds of a full pipe",
+             tile, ready_checks[tile], full_idle_grants[tile], full_holds[tile]);
+    if (full_idle_grants[tile] == 0)
+      fail($sformatf("tile %0d never took a request with its queue full and S4 empty", tile));
+    if (full_holds[tile] == 0)
+      fail($sformatf("tile %0d never held with S2, S1 and its input register loaded", tile));
   end
 endtask
 

@@ -244,6 +244,27 @@ module smelt_fpu_tb;
   int  main_seq_next [TILES][PORTS];
   int  main_seq_pop  [TILES][PORTS];
 
+  // Tile occupancy by the ready rules, followed while no divide is in the
+  // tile. Stage bit 0 is the input register, bits 1 to 4 are S1 to S4.
+  bit          occupancy_known  [TILES];
+  logic [4:0]  stage_valid      [TILES];
+  int          queue_level      [TILES];
+  bit          tile_granted     [TILES];
+  bit          tile_granted_div [TILES];
+  bit          tile_popped      [TILES];
+  bit          ready_known      [TILES];
+  bit          ready_expected   [TILES];
+  bit          ready_full_idle  [TILES];
+  int          ready_checks     [TILES];
+  int          full_idle_grants [TILES];
+  int          full_holds       [TILES];
+
+  // FMA-class directed vectors by result: canonical NaN, zero or
+  // subnormal, and the rest
+  int  class_index [3][VECTOR_DEPTH];
+  int  class_count [3];
+  int  class_next  [3];
+
   // Configuration unit and fence
   bit          cfg_busy       = 1'b0;
   logic [5:0]  sample_window  = '1;
@@ -539,6 +560,15 @@ module smelt_fpu_tb;
       count_nack[tile]    = '0;
       in_tile[tile]       = 0;
       tile_last_pop[tile] = 0;
+      occupancy_known[tile]  = 1'b1;
+      stage_valid[tile]      = '0;
+      queue_level[tile]      = 0;
+      tile_granted[tile]     = 1'b0;
+      tile_granted_div[tile] = 1'b0;
+      tile_popped[tile]      = 1'b0;
+      ready_known[tile]      = 1'b0;
+      ready_expected[tile]   = 1'b1;
+      ready_full_idle[tile]  = 1'b0;
       for (int port = 0; port < PORTS; port++) begin
         main_seq_next[tile][port] = 0;
         main_seq_pop[tile][port]  = 0;
@@ -651,6 +681,7 @@ module smelt_fpu_tb;
     bit         legal;
     int         start;
     int         found;
+    int         expected;
 
     for (int port = 0; port < PORTS; port++) begin
       core = group * PORTS + port;
@@ -689,6 +720,22 @@ module smelt_fpu_tb;
     if (!blocked && eligible != '0 && granted == '0)
       stall_cycles[tile]++;
 
+    // issue_ready by the ready rules, where the tile holds no divide
+    expected = arb_prev_div[tile] ? first_main : first_any;
+    if (checks_on && ready_known[tile] && !blocked && expected >= 0) begin
+      if (!ready_expected[tile] && granted != '0)
+        fail($sformatf("tile %0d granted port %0d while issue_ready must be low (queue %0d, stages %b)",
+                       tile, winner, queue_level[tile], stage_valid[tile]));
+      else if (ready_expected[tile] && granted == '0)
+        fail($sformatf("tile %0d refused requests %b while issue_ready must be high (queue %0d, stages %b)",
+                       tile, eligible, queue_level[tile], stage_valid[tile]));
+      if (ready_expected[tile]) begin
+        ready_checks[tile]++;
+        if (ready_full_idle[tile])
+          full_idle_grants[tile]++;
+      end
+    end
+
     if (reset_arbitration) begin
       arb_pointer[tile]  = 0;
       arb_flags[tile]    = '0;
@@ -700,6 +747,8 @@ module smelt_fpu_tb;
     nacked = eligible & ~granted;
     count_accept[tile] += 32'(popcount8(granted));
     count_nack[tile]   += 32'(popcount8(nacked));
+    tile_granted[tile]     = winner >= 0;
+    tile_granted_div[tile] = winner >= 0 && divide[winner];
     if (winner >= 0) begin
       in_tile[tile]++;
       if (cycle - 1 >= window_first && cycle - 1 <= window_last)
@@ -833,6 +882,7 @@ module smelt_fpu_tb;
       end
       in_tile[tile]--;
       tile_last_pop[tile] = cycle;
+      tile_popped[tile]   = 1'b1;
     end
     slot_state[core][tag] = SLOT_FREE;
   endfunction
@@ -857,6 +907,58 @@ module smelt_fpu_tb;
       end else begin
         take_result(core, int'(tag), data, flags);
       end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Tile occupancy model
+  // ==========================================================================
+
+  // Runs after the decisions and results of a cycle, which give the grant of
+  // the previous cycle and the pop at this cycle's edge. issue_ready for this
+  // cycle is formed from the previous cycle's state, as the tile does.
+  function automatic void update_occupancy();
+    bit advance;
+    bit main_write;
+    bit s4_next;
+    int free_next;
+    for (int tile = 0; tile < tile_total; tile++) begin
+      advance    = !(stage_valid[tile][4] && queue_level[tile] == 4);
+      main_write = stage_valid[tile][4] && queue_level[tile] < 4;
+      s4_next    = advance ? stage_valid[tile][3] : stage_valid[tile][4];
+      free_next  = 4 - queue_level[tile] - int'(main_write);
+
+      ready_known[tile]     = occupancy_known[tile];
+      ready_expected[tile]  = !(s4_next && free_next == 0);
+      ready_full_idle[tile] = free_next == 0 && !s4_next;
+      if (occupancy_known[tile] && !advance && stage_valid[tile][2:0] == 3'b111)
+        full_holds[tile]++;
+
+      if (advance)
+        stage_valid[tile][4:1] = stage_valid[tile][3:0];
+      if (tile_granted[tile])
+        stage_valid[tile][0] = 1'b1;
+      else if (advance)
+        stage_valid[tile][0] = 1'b0;
+      queue_level[tile] += int'(main_write) - int'(tile_popped[tile]);
+
+      if (occupancy_known[tile] && (queue_level[tile] < 0 || queue_level[tile] > 4)) begin
+        fail($sformatf("tile %0d returned a result that its pipeline timing does not allow (queue level %0d)",
+                       tile, queue_level[tile]));
+        occupancy_known[tile] = 1'b0;
+      end
+      if (tile_granted_div[tile])
+        occupancy_known[tile] = 1'b0;
+
+      // An empty tile is known again
+      if (!occupancy_known[tile] && in_tile[tile] == 0) begin
+        occupancy_known[tile] = 1'b1;
+        stage_valid[tile]     = '0;
+        queue_level[tile]     = 0;
+      end
+      tile_granted[tile]     = 1'b0;
+      tile_granted_div[tile] = 1'b0;
+      tile_popped[tile]      = 1'b0;
     end
   endfunction
 
@@ -1105,6 +1207,8 @@ module smelt_fpu_tb;
     check_decisions(reset_arbitration);
     apply_fence_accepts();
     check_results();
+    if (!reset_arbitration)
+      update_occupancy();
     update_fence(reset_arbitration);
     if (cycle % 16 == 0)
       check_ages();
@@ -1283,8 +1387,11 @@ module smelt_fpu_tb;
       end
     end
     for (int tile = 0; tile < TILES; tile++) begin
-      strict_tile[tile]  = 1'b0;
-      stall_cycles[tile] = 0;
+      strict_tile[tile]      = 1'b0;
+      stall_cycles[tile]     = 0;
+      ready_checks[tile]     = 0;
+      full_idle_grants[tile] = 0;
+      full_holds[tile]       = 0;
       for (int i = 0; i < HISTORY; i++) begin
         accept_history[tile][i] = '0;
         nack_history[tile][i]   = '0;
