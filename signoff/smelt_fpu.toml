@@ -37,4 +37,9 @@ lib  = { slow = "build/fpu_tile/fpu_tile_ss.lib", typical = "build/fpu_tile/fpu_
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in and stitched after placement, and each chain joins its tile chain"
+reason = "scan flops are swapped in and stitched after placement. Each chain joins one tile chain through lockup latches, and scan_out is gated by scan_en"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches at each junction between a tile chain and the top's flops hold scan data for half a cycle against the skew between the levels"

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 set build $::env(BUILD_DIR)
-set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "5_place"}]
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "6_place"}]
 read_db $build/$stage.odb
 
 set block [ord::get_db_block]

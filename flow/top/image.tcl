@@ -7,7 +7,7 @@ foreach lef $::env(SC_LEFS) {
     read_lef $lef
 }
 read_lef $::env(TILE_LEF)
-read_def $::env(BUILD_DIR)/5_place.def
+read_def $::env(BUILD_DIR)/6_place.def
 
 # Rails and straps cover the die, so every layer is left out and the
 # picture shows the tiles and the placed cells.

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] load.tcl]
-open_stage 4_pdn.odb
+open_stage 5_scan.odb
 
 set_routing_layers -signal $routing_layers -clock $clock_layers
 
@@ -96,9 +96,62 @@ foreach entry [tile_instances] {
 }
 
 # ----------------------------------------------------------------------------
+# Keep-outs under the M7 straps
+# ----------------------------------------------------------------------------
+# Every rail rises to each M7 strap through a stack of vias, which leaves
+# no way into the pins of a cell beneath it. The router was left with over
+# a thousand violations at these stacks in the port strips, so no cell is
+# placed under a strap pair or within strap_keepout of it.
+# Taps placed with the floorplan stay where they are, and the keep-out is
+# cut around them.
+set keepout [expr {int(round($strap_keepout * $dbu))}]
+set fixed {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+        lappend fixed [$inst getBBox]
+    }
+}
+set blockages 0
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach shape [$swire getWires] {
+            if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M7"} continue
+            set x0 [expr {[$shape xMin] - $keepout}]
+            set x1 [expr {[$shape xMax] + $keepout}]
+            set cuts {}
+            foreach box $fixed {
+                if {[$box xMax] > $x0 && [$box xMin] < $x1} {
+                    lappend cuts [list [$box yMin] [$box yMax]]
+                }
+            }
+            set y [$shape yMin]
+            foreach cut [lsort -integer -index 0 $cuts] {
+                lassign $cut low high
+                if {$low > $y} {
+                    odb::dbBlockage_create $block $x0 $y $x1 $low
+                    incr blockages
+                }
+                set y [expr {max($y, $high)}]
+            }
+            if {$y < [$shape yMax]} {
+                odb::dbBlockage_create $block $x0 $y $x1 [$shape yMax]
+                incr blockages
+            }
+        }
+    }
+}
+puts "place: $blockages keep-outs under M7 straps"
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
+set_opt_config -area_per_period $area_per_period
 global_placement -timing_driven -density $place_density
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] stitch.tcl]
 
 # ----------------------------------------------------------------------------
 # Repair and legalization
@@ -137,17 +190,17 @@ proc tile_pins {pattern} {
     return $pins
 }
 
-set report $build/reports/5_place_timing.rpt
+set report $build/reports/6_place_timing.rpt
 report_wns -digits 1 > $report
 report_tns -digits 1 >> $report
 report_checks -path_delay max -group_path_count $report_paths -endpoint_path_count 1 \
     -fields {slew cap fanout} -digits 1 >> $report
 
-set arbitration $build/reports/5_place_arbitration.rpt
+set arbitration $build/reports/6_place_arbitration.rpt
 report_checks -path_delay max -to [tile_pins in_*] -group_path_count $report_paths \
     -endpoint_path_count 1 -fields {fanout} -digits 1 > $arbitration
 
-set writeback $build/reports/5_place_writeback.rpt
+set writeback $build/reports/6_place_writeback.rpt
 report_checks -path_delay max -through [tile_pins out_valid] -to [tile_pins out_pop] \
     -group_path_count $report_paths -endpoint_path_count 1 -fields {fanout} -digits 1 > $writeback
 report_checks -path_delay max -through [tile_pins out_core*] -to [tile_pins out_pop] \
@@ -155,7 +208,7 @@ report_checks -path_delay max -through [tile_pins out_core*] -to [tile_pins out_
 
 # The top's share of each tile pin budget: latest arrival against the
 # tile's input delay.
-set budgets [open $build/reports/5_place_budgets.rpt w]
+set budgets [open $build/reports/6_place_budgets.rpt w]
 puts $budgets [format "%-12s %8s %10s %8s  %s" pins budget arrival margin "worst pin"]
 foreach {pattern budget} $tile_pin_budgets {
     set latest 0.0
@@ -188,10 +241,10 @@ foreach cell $tile_cells {
 set_pdnsim_net_voltage -net VDD -voltage $supply_voltage
 set_pdnsim_net_voltage -net VSS -voltage 0
 
-set drop [open $build/reports/5_place_drop.rpt w]
+set drop [open $build/reports/6_place_drop.rpt w]
 puts $drop [format "%-6s %10s %10s %8s  %s" net "top mV" "tiles mV" "worst %" "tile power $tile_power W each"]
 foreach net {VDD VSS} {
-    set voltages $build/reports/5_place_$net.csv
+    set voltages $build/reports/6_place_$net.csv
     analyze_power_grid -net $net -source_type STRAPS -voltage_file $voltages
     set ideal [expr {$net eq "VDD" ? $supply_voltage : 0.0}]
     array set worst {top 0.0 tiles 0.0}
@@ -237,7 +290,7 @@ foreach row [$block getRows] {
     set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
 }
 
-set summary [open $build/reports/5_place.rpt w]
+set summary [open $build/reports/6_place.rpt w]
 puts $summary [format "%-28s %10d" "placed cells (no taps)" $cells]
 puts $summary [format "%-28s %10.1f um2" "cell area"            $cell_area]
 puts $summary [format "%-28s %10.1f um2" "tap area"             $tap_area]
@@ -250,4 +303,4 @@ puts $summary [format "%-28s %10.1f ps" "worst setup slack"      [expr {[sta::wo
 puts $summary [format "%-28s %10.1f ps" "total negative slack"   [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
 close $summary
 
-save_stage 5_place
+save_stage 6_place

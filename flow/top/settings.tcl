@@ -67,15 +67,30 @@ set tile_power         0.010
 set supply_voltage     0.63
 
 # ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_swap          {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set tile_chains        2
+set scan_strip         2.16
+set lockup_cell        DLLx1_ASAP7_75t_R
+set scan_out_gate      AND2x2_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 set place_density      0.60
+set strap_keepout      0.108
+# Scan flops keep a free site on each side, so that their five pins can be
+# reached in the crowded port strips.
+set padded_cells       {SDFHx1_ASAP7_75t_* SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_*}
+set flop_padding       1
+set area_per_period    20
 set report_paths       10
 
 # Latest arrival at the tile pins that the tile's own constraints allow, in
 # ps from the clock edge (the tile's input delays).
 set tile_pin_budgets {
-    in_*       650
+    in_*       780
     out_pop    700
     fence_req  600
     rst_n      600
@@ -83,6 +98,36 @@ set tile_pin_budgets {
 
 # Port registers lie in a strip along the edge under their core's pins, and
 # each tile's arbiter and 2:1 crossbar stage in a box of the band's inner
-# part, centred over the tile's channel.
-set port_depth         5.4
+# part, centred over the tile's channel. The strip leaves room for a hold
+# cell behind every request input.
+set port_depth         8.1
 set arbiter_width      16.0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The tree balances the top's registers against the tiles' own insertion
+# delay, which their timing views give at the clock pin.
+set cts_root_buffer    BUFx12f_ASAP7_75t_L
+set cts_buffers        {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_cluster_size   24
+set cts_cluster_span   12
+set cts_max_skew       30
+set cts_wire_layer     M5
+set hold_margin        5
+set hold_cells         {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set port_window        30
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Capacity held back on each layer, more on the low layers where pins and
+# the stacked supply vias crowd the bands, so that the band's buses take
+# M6 and M7.
+set groute_adjustment  {M2 0.35 M3 0.30 M4 0.30 M5 0.20 M6 0.15 M7 0.15}
+set route_iterations   64
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+set fill_cells         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

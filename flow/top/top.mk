@@ -10,10 +10,20 @@ TOP_SDC  := constraints/smelt_fpu.func.sdc
 TILE_LEF ?= $(TILE)/fpu_tile.lef
 TILE_LIB ?= $(TILE)/fpu_tile_ss.lib
 
+TILE_GDS ?= $(TILE)/10_final.gds
+
+# The fast view lies beside the slow one.
+TILE_LIB_FF := $(TILE_LIB:_ss.lib=_ff.lib)
+
 TOP_SHARE := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/load.tcl $(TOP_SDC) $(TILE_LIB)
 
+# Hold is repaired at FF from the clock tree on.
+TOP_CORNERS := SS FF
+
 top_env    = BUILD_DIR=$(TOP) TOP_SDC=$(TOP_SDC) TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB)
-top_layout = $(top_env) $(call layout,$(TOP_FLOW)/$(1).tcl,$(TOP)/logs/$(2).log)
+
+# $(call top_layout,SCRIPT,LOG[,CORNERS])
+top_layout = $(top_env) CORNERS="$(or $(3),SS)" $(call layout,$(TOP_FLOW)/$(1).tcl,$(TOP)/logs/$(2).log)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -22,7 +32,13 @@ INPUTS_smelt_fpu_1_synth     := $(TOP_RTL) $(HEADERS) tools/synth.tcl $(TOP_SDC)
 INPUTS_smelt_fpu_2_floorplan := $(TOP)/1_synth.v $(TOP_FLOW)/floorplan.tcl $(TILE_LEF) $(TOP_SHARE)
 INPUTS_smelt_fpu_3_pins      := $(TOP)/2_floorplan.odb $(TOP_FLOW)/pins.tcl $(TOP_SHARE)
 INPUTS_smelt_fpu_4_pdn       := $(TOP)/3_pins.odb $(TOP_FLOW)/pdn.tcl $(TOP_SHARE)
-INPUTS_smelt_fpu_5_place     := $(TOP)/4_pdn.odb $(TOP_FLOW)/place.tcl $(TOP_SHARE)
+INPUTS_smelt_fpu_5_scan      := $(TOP)/4_pdn.odb $(TOP_FLOW)/scan.tcl $(TOP_SHARE)
+INPUTS_smelt_fpu_6_place     := $(TOP)/5_scan.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/stitch.tcl $(TOP_SHARE)
+INPUTS_smelt_fpu_7_cts       := $(TOP)/6_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_report.tcl $(TILE_LIB_FF) $(TOP_SHARE)
+INPUTS_smelt_fpu_8_groute    := $(TOP)/7_cts.odb $(TOP_FLOW)/groute.tcl $(TOP_FLOW)/clock_report.tcl $(TILE_LIB_FF) $(TOP_SHARE)
+INPUTS_smelt_fpu_9_route     := $(TOP)/8_groute.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/clock_report.tcl $(TILE_LIB_FF) $(TOP_SHARE)
+INPUTS_smelt_fpu_10_final    := $(TOP)/9_route.odb $(TOP_FLOW)/finish.tcl $(TOP_FLOW)/clock_report.tcl $(TOP_FLOW)/merge_gds.py \
+                                $(TILE_LIB_FF) $(TILE_GDS) $(TOP_SHARE)
 
 $(TOP)/1_synth.v: $(TOP)/1_synth.inputs
 	$(call timed,$(call synthesize,smelt_fpu,$(TOP),$(TOP_SDC),rtl,$(TOP_RTL),fpu_tile,$(TILE_LIB)) > $(TOP)/logs/1_synth.log 2>&1,1_synth,$(TOP)/logs/1_synth.log)
@@ -36,14 +52,35 @@ $(TOP)/3_pins.odb: $(TOP)/3_pins.inputs
 $(TOP)/4_pdn.odb: $(TOP)/4_pdn.inputs
 	$(call timed,$(call top_layout,pdn,4_pdn),4_pdn,$(TOP)/logs/4_pdn.log)
 
-$(TOP)/5_place.odb: $(TOP)/5_place.inputs
-	$(call timed,$(call top_layout,place,5_place),5_place,$(TOP)/logs/5_place.log)
+$(TOP)/5_scan.odb: $(TOP)/5_scan.inputs
+	$(call timed,$(call top_layout,scan,5_scan),5_scan,$(TOP)/logs/5_scan.log)
+
+$(TOP)/6_place.odb: $(TOP)/6_place.inputs
+	$(call timed,$(call top_layout,place,6_place),6_place,$(TOP)/logs/6_place.log)
+
+$(TOP)/7_cts.odb: $(TOP)/7_cts.inputs
+	$(call timed,$(call top_layout,cts,7_cts,$(TOP_CORNERS)),7_cts,$(TOP)/logs/7_cts.log)
+
+$(TOP)/8_groute.odb: $(TOP)/8_groute.inputs
+	$(call timed,$(call top_layout,groute,8_groute,$(TOP_CORNERS)),8_groute,$(TOP)/logs/8_groute.log)
+
+$(TOP)/9_route.odb: $(TOP)/9_route.inputs
+	$(call timed,$(call top_layout,route,9_route,$(TOP_CORNERS)),9_route,$(TOP)/logs/9_route.log)
+
+# The GDS merge runs in the open layout viewer, which reads the DEF and
+# places the tile's own GDS under each tile instance.
+top_gds = GDS_DEF=$(TOP)/10_final.def GDS_OUT=$(TOP)/10_final.gds TILE_LEF=$(TILE_LEF) TILE_GDS=$(TILE_GDS) \
+          QT_QPA_PLATFORM=offscreen klayout -zz -r $(TOP_FLOW)/merge_gds.py > $(TOP)/logs/10_final_gds.log 2>&1
+
+$(TOP)/10_final.odb $(TOP)/10_final.def $(TOP)/10_final.gds $(TOP)/10_final.v &: $(TOP)/10_final.inputs
+	$(call timed,$(call top_layout,finish,10_final,$(TOP_CORNERS)),10_final,$(TOP)/logs/10_final.log)
+	$(call timed,$(top_gds),10_final_gds,$(TOP)/logs/10_final_gds.log)
 
 # ----------------------------------------------------------------------------
 # Picture and checks
 # ----------------------------------------------------------------------------
 # The router draws no pictures, so the open layout tool renders the DEF.
-$(TOP)/smelt_fpu_placed.png: $(TOP)/5_place.odb $(TOP_FLOW)/image.tcl
+$(TOP)/smelt_fpu_placed.png: $(TOP)/6_place.odb $(TOP_FLOW)/image.tcl
 	$(top_env) QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit \
 	    $(TOP_FLOW)/image.tcl > $(TOP)/logs/image.log 2>&1 \
 	    || { tail -5 $(TOP)/logs/image.log; exit 1; }
@@ -51,19 +88,33 @@ $(TOP)/smelt_fpu_placed.png: $(TOP)/5_place.odb $(TOP_FLOW)/image.tcl
 top_check = $(top_env) CHECK_STAGE=$(1) \
             $(call layout,$(TOP_FLOW)/check_top_floorplan.tcl,$(TOP)/logs/check_$(1).log)
 
-.PHONY: synth-top floorplan-top place-top image-top check-floorplan-top early-top signoff-top top
+scan_check = $(top_env) CHECK_STAGE=$(1) \
+             $(call layout,$(TOP_FLOW)/check_scan.tcl,$(TOP)/logs/check_scan_$(1).log)
+
+.PHONY: synth-top floorplan-top place-top cts-top groute-top route-top final-top image-top
+.PHONY: check-floorplan-top check-scan-top early-top signoff-top top
 synth-top:     $(TOP)/1_synth.v
 floorplan-top: $(TOP)/4_pdn.odb
-place-top:     $(TOP)/5_place.odb
+place-top:     $(TOP)/6_place.odb
+cts-top:       $(TOP)/7_cts.odb
+groute-top:    $(TOP)/8_groute.odb
+route-top:     $(TOP)/9_route.odb
+final-top:     $(TOP)/10_final.gds
 image-top:     $(TOP)/smelt_fpu_placed.png
 
-check-floorplan-top: $(TOP)/5_place.odb
-	@$(call top_check,5_place); status=$$?; grep -E '^(FAIL|pass|CHECK)' $(TOP)/logs/check_5_place.log; exit $$status
+check-floorplan-top: $(TOP)/6_place.odb
+	@$(call top_check,6_place); status=$$?; grep -E '^(FAIL|pass|CHECK)' $(TOP)/logs/check_6_place.log; exit $$status
 
-early-top: $(TOP)/5_place.odb
-	signoff run -j $(THREADS) signoff/smelt_fpu.toml --early $(TOP)/5_place.def
+# The chains are traced on the final database unless another stage is named.
+SCAN_STAGE ?= 10_final
 
-signoff-top: place-top
+check-scan-top: $(TOP)/$(SCAN_STAGE).odb
+	@$(call scan_check,$(SCAN_STAGE)); status=$$?; tail -1 $(TOP)/logs/check_scan_$(SCAN_STAGE).log; exit $$status
+
+early-top: $(TOP)/6_place.odb
+	signoff run -j $(THREADS) signoff/smelt_fpu.toml --early $(TOP)/6_place.def
+
+signoff-top: final-top
 	signoff run -j $(THREADS) signoff/smelt_fpu.toml
 
-top: place-top check-floorplan-top image-top
+top: final-top check-floorplan-top check-scan-top image-top
