@@ -6,6 +6,7 @@
 array set option {
     -top "" -netlist "" -dir "" -clock "" -reset "" -reset_cycles 2
     -hold "" -remove_ports "" -tie_box_inputs "" -golden_x free -libs "" -threads 4 -budget 900
+    -unset_registers "" -control_rule ""
 }
 foreach {name value} $argv {
     if {![info exists option($name)]} {
@@ -159,6 +160,12 @@ if {[llength $constants]} {
     puts $job "constants: {[join $constants {, }]}"
 }
 puts $job "golden_x: $option(-golden_x)"
+if {$option(-unset_registers) ne ""} {
+    puts $job "unset_registers: $option(-unset_registers)"
+}
+if {$option(-control_rule) ne ""} {
+    puts $job "control_rule: $option(-control_rule)"
+}
 puts $job "coarse_cells: true"
 puts $job "threads: $option(-threads)"
 puts $job "budget_wall_s: $option(-budget)"
