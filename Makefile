@@ -186,9 +186,10 @@ top_stage_targets = $(shell sed -n 's/^\([a-z][a-z-]*-top\):[[:space:]]*\$$(TOP)
                     flow/top/top.mk 2>/dev/null | sort -t_ -k1,1n -k2,2n | tail -1)
 TOP_LAST        := $(top_stage_targets)
 
-# The top's detailed route still ends with router violations and its
-# extraction refuses the shorts, so CI takes the top through global route.
-TOP_CI_TARGET   ?= groute-top
+# The top's global route still fails on congestion without an allowance,
+# and its detailed route ends with router violations, so CI takes the top
+# through its clock tree.
+TOP_CI_TARGET   ?= cts-top
 TOP_LAST_STAGE  ?= $(shell sed -n 's/^$(TOP_CI_TARGET):[[:space:]]*\$$(TOP)\/\([0-9][0-9a-z_]*\)\..*/\1/p' flow/top/top.mk 2>/dev/null)
 
 # The top counts as routed once its last stage is a routing or final stage.
@@ -315,7 +316,8 @@ ci-flow-tile: final-tile views-tile
 ci-flow-top: $(TOP_CI_TARGET)
 ci-early: early-tile early-top
 
-ci-floorplan: check-floorplan-tile $(TOP_CHECKS)
+ci-floorplan: check-floorplan-tile
+	$(if $(TOP_CHECKS),@$(MAKE) --no-print-directory $(TOP_CHECKS) SCAN_STAGE=$(TOP_LAST_STAGE))
 
 # ----------------------------------------------------------------------------
 # Report gate

@@ -34,7 +34,7 @@ Uncontended FMA latency         8 cycles                      at most 14
 Instances, tile (routed)        10,937                        planned 18,000
 Instances, top's own logic      54,581 placed                 planned 35,000
 Instances, placed in total      about 242,000                 about 325,000
-Die                             323.46 x 161.73 um            2:1
+Die                             325.62 x 162.81 um            2:1
 =============================== ============================= =================
 
 What is seen at the ports is specified in the Smelt-FPU Interface, which this
@@ -213,10 +213,11 @@ and the chains are inserted in layout.
 --------
 
 The plan estimated a tile of 18,000 instances and about 2,200 um² of cells.
-The first synthesis gave 9,475 cells and 1,220.8 um², and the scan flops and
-taps add 91.4 um². At 72% utilization that needs a core of 1,828.8 um², which
-at 1:2 is 29.97 x 61.02 um (226 rows of 0.27 um). With a 0.54 um margin the
-tile outline is 31.05 x 62.10 um. Tiles are logic-only and route on M1 to M5.
+The first synthesis gave 9,475 cells and 1,220.8 um². The current RTL gives
+9,839 cells and 1,250.1 um², and the scan flops and taps add 91.6 um². At 72%
+utilization that needs a core of 1,861.6 um², which at 1:2 is 30.24 x 61.56
+um (228 rows of 0.27 um). With a 0.54 um margin the tile outline is
+31.32 x 62.64 um. Tiles are logic-only and route on M1 to M5.
 
 Each tile's request pins lie on its west edge and its result pins on its east
 edge, both on M4 and in bit order, so bit i of every operand and of the result
@@ -236,12 +237,12 @@ to south.
 =============== ======== ==========================================================
 Region          Height   Contents
 =============== ======== ==========================================================
-North band      15.92 um port, decision and result registers of cores 0 to 15,
+North band      15.93 um port, decision and result registers of cores 0 to 15,
                          arbiters, crossbar and writeback of groups 0 and 1
-North tile row  62.10 um tiles 0 to 7 in R0, west to east, nine channels
+North tile row  62.64 um tiles 0 to 7 in R0, west to east, nine channels
 Spine           5.93 um  clock trunk, reset pipeline, fence mask, scan
-South tile row  62.10 um tiles 8 to 15 in MX, nine channels
-South band      15.68 um cores 16 to 31, groups 2 and 3
+South tile row  62.64 um tiles 8 to 15 in MX, nine channels
+South band      15.67 um cores 16 to 31, groups 2 and 3
 =============== ======== ==========================================================
 
 Channel k lies west of tile k and channel 8 east of tile 7, so every tile has
@@ -257,9 +258,9 @@ The die size follows from these regions, as the following table shows.
 =============== =========================================== ============
 Dimension       Sum                                         Value
 =============== =========================================== ============
-Width           12.37 + 8 x 31.05 + 9 x 6.97                323.46 um
-Height          15.92 + 62.10 + 5.93 + 62.10 + 15.68        161.73 um
-Die             snapped to rows and sites, exactly 2:1      323.46 x 161.73 um
+Width           12.37 + 8 x 31.32 + 9 x 6.97                325.62 um
+Height          15.93 + 62.64 + 5.93 + 62.64 + 15.67        162.81 um
+Die             snapped to rows and sites, exactly 2:1      325.62 x 162.81 um
 =============== =========================================== ============
 
 The die follows from the measured tile and is fixed at RTL freeze, with every
@@ -268,8 +269,8 @@ The top's 7,400 um² of placed cells fill about 40% of its rows, and the reset p
 and the west margin.
 
 Cores 0 to 15 sit on the north edge and cores 16 to 31 on the south edge,
-both west to east. The 311 um of each edge east of the margin gives each core
-a span of 19.44 um for its 157 signal pins (112 in, 45 out), in bit order on
+both west to east. The 313 um of each edge east of the margin gives each core
+a span of 19.58 um for its 157 signal pins (112 in, 45 out), in bit order on
 M5 and M7. That is about 8 pins a micron against about 36 M5 and M7 tracks a
 micron. A group's four tiles lie under its eight cores, so a group spans about
 156 um of edge and a request travels at most about 400 um to its tile.

@@ -1,0 +1,23 @@
+Runs
+====
+
+Every run that decided something has a record beside this table.
+``signoff.csv`` holds the main figures of the last whole sign-off run of each
+level and is written by the sign-off command itself (``--record``). Slacks are
+in ps at SS unless a column says otherwise, with 5% derates and 30 ps of setup
+uncertainty. Hold is the worst of SS and FF. Area is the placed or routed cell
+area of the level's own cells.
+
+The runs are listed in the following table.
+
+=====  ==========  =========================  ===========  ========  =======  ========  ========  =====  ===========
+Run    Level       Stage reached              Setup WNS    TNS       Hold     Overflow  DRC       Cells  Area (um2)
+=====  ==========  =========================  ===========  ========  =======  ========  ========  =====  ===========
+r01    both        synthesis                  n/a          n/a       n/a      n/a       n/a       see    see r01
+r02    fpu_tile    detailed route, sign-off   +1.75        0         +4.78    0         0         10937  1,423.7
+r03    smelt_fpu   placement (ideal clock)    +46.4        0         n/a      n/a       n/a       54581  7,400
+r04    smelt_fpu   bench and mutants          n/a          n/a       n/a      n/a       n/a       n/a    n/a
+r05    smelt_fpu   clock tree (CI)            +11.8        0         +6.4     n/a       n/a       66857  8,449.3
+r05    smelt_fpu   global route (scratch)     -27.0        -252.9    -3.9     0         n/a       69961  8,951.6
+r05    smelt_fpu   detailed route (scratch)   +39.2        n/a       +6.3     0         839       69961  8,832
+=====  ==========  =========================  ===========  ========  =======  ========  ========  =====  ===========
