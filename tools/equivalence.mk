@@ -1,9 +1,9 @@
 # ============================================================================
-# eqcheck.mk  Equivalence of each level's last netlist with its RTL
+# equivalence.mk  Equivalence of each level's last netlist with its RTL
 # ============================================================================
 
 ifeq ($(TILE_RTL),)
-$(error include tools/eqcheck.mk after the tile and top sources are defined)
+$(error include tools/equivalence.mk after the tile and top sources are defined)
 endif
 
 EQUIV_TILE_DIR := $(TILE)
