@@ -249,7 +249,7 @@ signoff-checks: check-floorplan-tile $(TOP_CHECKS) four-state ci-gate \
 # ----------------------------------------------------------------------------
 # Equivalence and design checks
 # ----------------------------------------------------------------------------
--include tools/eqcheck.mk
+-include tools/equivalence.mk
 -include tools/checks.mk
 -include tools/flat.mk
 
