@@ -77,7 +77,7 @@ TILE_CORNERS := SS FF
 
 # $(call merge_gds,DEF,GDS,LOG)
 merge_gds = GDS_DEF=$(1) GDS_OUT=$(2) QT_QPA_PLATFORM=offscreen \
-            klayout -zz -r $(TILE_FLOW)/merge_gds.py > $(3) 2>&1
+            klayout -zz -r flow/merge_gds.py > $(3) 2>&1
 
 INPUTS_fpu_tile_1_synth     := $(TILE_RTL) $(HEADERS) tools/synth.tcl $(TILE_SDC)
 INPUTS_fpu_tile_2_floorplan := $(TILE)/1_synth.v $(TILE_FLOW)/floorplan.tcl $(TILE_SHARE)
@@ -89,7 +89,7 @@ INPUTS_fpu_tile_7_place     := $(TILE)/6_bitslice.odb $(TILE_FLOW)/place.tcl $(T
 INPUTS_fpu_tile_8_cts       := $(TILE)/7_place.odb $(TILE_FLOW)/cts.tcl $(TILE_SHARE)
 INPUTS_fpu_tile_9_1_groute  := $(TILE)/8_cts.odb $(TILE_FLOW)/groute.tcl $(TILE_SHARE)
 INPUTS_fpu_tile_9_2_route   := $(TILE)/9_1_groute.odb $(TILE_FLOW)/route.tcl $(TILE_SHARE)
-INPUTS_fpu_tile_10_final    := $(TILE)/9_2_route.odb $(TILE_FLOW)/finish.tcl $(TILE_FLOW)/merge_gds.py $(TILE_SHARE)
+INPUTS_fpu_tile_10_final    := $(TILE)/9_2_route.odb $(TILE_FLOW)/finish.tcl flow/merge_gds.py $(TILE_SHARE)
 
 $(TILE)/1_synth.v: $(TILE)/1_synth.inputs
 	$(call timed,$(call synthesize,fpu_tile,$(TILE),$(TILE_SDC),rtl,$(TILE_RTL)) > $(TILE)/logs/1_synth.log 2>&1,1_synth,$(TILE)/logs/1_synth.log)

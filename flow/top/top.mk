@@ -37,7 +37,7 @@ INPUTS_smelt_fpu_6_place     := $(TOP)/5_scan.odb $(TOP_FLOW)/place.tcl $(TOP_FL
 INPUTS_smelt_fpu_7_cts       := $(TOP)/6_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_report.tcl $(TILE_LIB_FF) $(TOP_SHARE)
 INPUTS_smelt_fpu_8_groute    := $(TOP)/7_cts.odb $(TOP_FLOW)/groute.tcl $(TOP_FLOW)/clock_report.tcl $(TILE_LIB_FF) $(TOP_SHARE)
 INPUTS_smelt_fpu_9_route     := $(TOP)/8_groute.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/clock_report.tcl $(TILE_LIB_FF) $(TOP_SHARE)
-INPUTS_smelt_fpu_10_final    := $(TOP)/9_route.odb $(TOP_FLOW)/finish.tcl $(TOP_FLOW)/clock_report.tcl $(TOP_FLOW)/merge_gds.py \
+INPUTS_smelt_fpu_10_final    := $(TOP)/9_route.odb $(TOP_FLOW)/finish.tcl $(TOP_FLOW)/clock_report.tcl flow/merge_gds.py \
                                 $(TILE_LIB_FF) $(TILE_GDS) $(TOP_SHARE)
 
 $(TOP)/1_synth.v: $(TOP)/1_synth.inputs
@@ -69,8 +69,9 @@ $(TOP)/9_route.odb: $(TOP)/9_route.inputs
 
 # The GDS merge runs in the open layout viewer, which reads the DEF and
 # places the tile's own GDS under each tile instance.
-top_gds = GDS_DEF=$(TOP)/10_final.def GDS_OUT=$(TOP)/10_final.gds TILE_LEF=$(TILE_LEF) TILE_GDS=$(TILE_GDS) \
-          QT_QPA_PLATFORM=offscreen klayout -zz -r $(TOP_FLOW)/merge_gds.py > $(TOP)/logs/10_final_gds.log 2>&1
+top_gds = GDS_DEF=$(TOP)/10_final.def GDS_OUT=$(TOP)/10_final.gds \
+          BLOCK_LEFS=$(TILE_LEF) BLOCK_GDS=$(TILE_GDS) BLOCK_CELLS=fpu_tile \
+          QT_QPA_PLATFORM=offscreen klayout -zz -r flow/merge_gds.py > $(TOP)/logs/10_final_gds.log 2>&1
 
 $(TOP)/10_final.odb $(TOP)/10_final.def $(TOP)/10_final.gds $(TOP)/10_final.v &: $(TOP)/10_final.inputs
 	$(call timed,$(call top_layout,finish,10_final,$(TOP_CORNERS)),10_final,$(TOP)/logs/10_final.log)

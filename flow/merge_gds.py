@@ -1,5 +1,5 @@
 # ============================================================================
-# merge_gds.py  Stream the routed top to GDS with tiles and cells
+# merge_gds.py  Stream a routed DEF to GDS with cells and blocks
 # ============================================================================
 
 import os
@@ -10,9 +10,10 @@ import pya
 platform = os.environ["PLATFORM_DIR"]
 def_file = os.environ["GDS_DEF"]
 gds_file = os.environ["GDS_OUT"]
-tile_lef = os.environ["TILE_LEF"]
-tile_gds = os.environ["TILE_GDS"]
-lef_files = [os.environ["TECH_LEF"]] + os.environ["SC_LEFS"].split() + [tile_lef]
+block_lefs = os.environ.get("BLOCK_LEFS", "").split()
+block_gds = os.environ.get("BLOCK_GDS", "").split()
+block_cells = os.environ.get("BLOCK_CELLS", "").split()
+lef_files = [os.environ["TECH_LEF"]] + os.environ["SC_LEFS"].split() + block_lefs
 cell_gds = sorted(
     os.path.join(platform, "gds", name)
     for name in os.listdir(os.path.join(platform, "gds"))
@@ -30,7 +31,7 @@ options = technology.load_layout_options
 config = options.lefdef_config
 config.lef_files = [os.path.abspath(path) for path in lef_files]
 config.read_lef_with_def = False
-config.macro_layout_files = cell_gds + [os.path.abspath(tile_gds)]
+config.macro_layout_files = cell_gds + [os.path.abspath(path) for path in block_gds]
 config.macro_resolution_mode = 0
 
 layout = pya.Layout()
@@ -49,17 +50,20 @@ if empty:
     print("cells without layout: " + " ".join(empty))
     sys.exit(1)
 
-tile = layout.cell("fpu_tile")
-if tile is None or tile.child_cells() == 0:
-    print("the tile has no layout of its own")
-    sys.exit(1)
-tiles = sum(1 for instance in top.each_inst() if instance.cell.name == "fpu_tile")
+placed_blocks = []
+for name in block_cells:
+    block = layout.cell(name)
+    if block is None or block.child_cells() == 0:
+        print("block %s has no layout of its own" % name)
+        sys.exit(1)
+    count = sum(1 for instance in top.each_inst() if instance.cell.name == name)
+    placed_blocks.append("%d %s" % (count, name))
 
 # ----------------------------------------------------------------------------
 # Pin shapes on drawn metal
 # ----------------------------------------------------------------------------
 # The layer map puts DEF pins on datatype 251 alone. They are copied to the
-# drawn datatype, so that the block's pins are metal at the next level.
+# drawn datatype, so a parent's wire that ends on a pin meets metal.
 metal_layers = (19, 20, 30, 40, 50, 60, 70, 80, 90)
 copied = 0
 for info in list(layout.layer_infos()):
@@ -72,5 +76,6 @@ for info in list(layout.layer_infos()):
         copied += 1
 
 layout.write(gds_file)
-print("wrote %s: top %s, %d cells, %d tiles, %d pin shapes copied to drawn metal"
-      % (gds_file, top.name, len(list(top.called_cells())), tiles, copied))
+blocks = ", " + ", ".join(placed_blocks) if placed_blocks else ""
+print("wrote %s: top %s, %d cells%s, %d pin shapes copied to drawn metal"
+      % (gds_file, top.name, len(list(top.called_cells())), blocks, copied))
