@@ -305,7 +305,12 @@ proc measure_arrivals {registers tiles} {
         }
     }
     if {$routed} {
+        # The timer sees an extraction only through a SPEF.
+        set spef [file join [file dirname $::env(TARGETS_DB)] targets_$::level.spef]
         extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+        write_spef $spef
+        read_spef $spef
+        file delete $spef
     } else {
         estimate_parasitics -placement
     }
