@@ -153,6 +153,21 @@ $(TILE)/fpu_tile_ff.lib: $(TILE)/views_ff.inputs
 # ----------------------------------------------------------------------------
 # Tile targets
 # ----------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
+# Pictures of the routed levels
+# ----------------------------------------------------------------------------
+# The router draws no pictures, so the open layout tool renders the DEF.
+# $(call layout_image,DEF,LEFS,PICTURE,LOG,WIDTH)
+layout_image = IMAGE_DEF=$(1) IMAGE_LEFS="$(2)" IMAGE_WIDTH=$(5) IMAGE_OUT=$(3) \
+               QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit \
+               scripts/layout_image.tcl > $(4) 2>&1 || { tail -5 $(4); exit 1; }
+
+$(TILE)/fpu_tile_routed.png: $(TILE)/10_final.odb scripts/layout_image.tcl
+	@$(call layout_image,$(TILE)/10_final.def,$(TECH_LEF) $(SC_LEFS),$@,$(TILE)/logs/image.log,600)
+
+.PHONY: image-tile
+image-tile: $(TILE)/fpu_tile_routed.png
+
 .PHONY: synth-tile floorplan-tile place-tile cts-tile groute-tile route-tile final-tile views-tile
 .PHONY: check-floorplan-tile
 synth-tile:     $(TILE)/1_synth.v
@@ -186,10 +201,8 @@ top_stage_targets = $(shell sed -n 's/^\([a-z][a-z-]*-top\):[[:space:]]*\$$(TOP)
                     flow/top/top.mk 2>/dev/null | sort -t_ -k1,1n -k2,2n | tail -1)
 TOP_LAST        := $(top_stage_targets)
 
-# The top's global route still fails on congestion without an allowance,
-# and its detailed route ends with router violations, so CI takes the top
-# through its clock tree.
-TOP_CI_TARGET   ?= cts-top
+# CI takes the top through detailed routing, fill and GDS.
+TOP_CI_TARGET   ?= final-top
 TOP_LAST_STAGE  ?= $(shell sed -n 's/^$(TOP_CI_TARGET):[[:space:]]*\$$(TOP)\/\([0-9][0-9a-z_]*\)\..*/\1/p' flow/top/top.mk 2>/dev/null)
 
 # The top counts as routed once its last stage is a routing or final stage.
@@ -307,10 +320,11 @@ ci:
 	@scripts/ci.sh
 
 # The tile's testbench is the top's, bound to one tile instance, so the
-# top's bench and mutants cover it and the tile's run stops at its design.
+# top's bench and mutants cover it and the tile's run adds only its design
+# and its own coverage.
 ci-function:
-	$(SIGNOFF) signoff/fpu_tile.toml --only lock,design --out build/signoff/ci_fpu_tile_function
-	$(SIGNOFF) signoff/smelt_fpu.toml --only lock,design,bench,mutants --out build/signoff/ci_smelt_fpu_function
+	$(SIGNOFF) signoff/fpu_tile.toml --only lock,design,coverage --out build/signoff/ci_fpu_tile_function
+	$(SIGNOFF) signoff/smelt_fpu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_smelt_fpu_function
 
 ci-flow-tile: final-tile views-tile
 ci-flow-top: $(TOP_CI_TARGET)
@@ -332,7 +346,9 @@ $(TOP)/reports/$(TOP_LAST_STAGE)_routing.rpt: $(TOP)/$(TOP_LAST_STAGE).odb scrip
 	    || { tail -5 $(TOP)/logs/routing.log; exit 1; }
 endif
 
-TOP_DRC_REPORT = $(or $(firstword $(wildcard $(TOP)/reports/*route_drc.rpt)),$(TOP)/reports/route_drc.rpt)
+# The ECO's report holds the last detailed route when the ECO routed any
+# net, and the route stage's otherwise.
+TOP_DRC_REPORT = $(or $(wildcard $(TOP)/reports/9_eco_drc.rpt),$(wildcard $(TOP)/reports/9_route_drc.rpt),$(TOP)/reports/route_drc.rpt)
 
 GATE_TILE = --slack fpu_tile=$(TILE)/reports/10_final.rpt \
             --drc fpu_tile=$(TILE)/reports/9_2_route_drc.rpt \

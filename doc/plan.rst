@@ -237,20 +237,20 @@ to south.
 =============== ======== ==========================================================
 Region          Height   Contents
 =============== ======== ==========================================================
-North band      15.93 um port, decision and result registers of cores 0 to 15,
+North band      18.07 um port, decision and result registers of cores 0 to 15,
                          arbiters, crossbar and writeback of groups 0 and 1
 North tile row  62.64 um tiles 0 to 7 in R0, west to east, nine channels
 Spine           5.93 um  clock trunk, reset pipeline, fence mask, scan
 South tile row  62.64 um tiles 8 to 15 in MX, nine channels
-South band      15.67 um cores 16 to 31, groups 2 and 3
+South band      18.12 um cores 16 to 31, groups 2 and 3
 =============== ======== ==========================================================
 
 Channel k lies west of tile k and channel 8 east of tile 7, so every tile has
 a channel on each side. Channel k carries tile k's issue bus down (113 nets
 and two ready bits) and tile k-1's result bus up (46 nets and out_pop), about
-160 nets. At 6.97 um a channel has about 145 M5 tracks and 108 M7 tracks, so
-the nets take about two thirds of them, with room left for straps and buffers.
-A west margin of 12.37 um holds the clock, reset and scan pins and the
+160 nets. At 7.99 um a channel has about 166 M5 tracks and 124 M7 tracks, so
+the nets take a little over half of them, with room left for straps and
+buffers. A west margin of 12.31 um holds the clock, reset and scan pins and the
 configuration unit, next to core 0.
 
 The die size follows from these regions, as the following table shows.
@@ -258,22 +258,26 @@ The die size follows from these regions, as the following table shows.
 =============== =========================================== ============
 Dimension       Sum                                         Value
 =============== =========================================== ============
-Width           12.37 + 8 x 31.32 + 9 x 6.97                325.62 um
-Height          15.93 + 62.64 + 5.93 + 62.64 + 15.67        162.81 um
-Die             snapped to rows and sites, exactly 2:1      325.62 x 162.81 um
+Width           12.31 + 8 x 31.32 + 9 x 7.99                334.80 um
+Height          18.07 + 62.64 + 5.93 + 62.64 + 18.12        167.40 um
+Die             snapped to rows and sites, exactly 2:1      334.80 x 167.40 um
 =============== =========================================== ============
 
-The die follows from the measured tile and is fixed at RTL freeze, with every
-channel at most 8 um. The bands are sized so that the outline is exactly 2:1.
-The top's 7,400 um² of placed cells fill about 40% of its rows, and the reset pipeline, fence mask and configuration unit use the spine
-and the west margin.
+The die follows from the measured tile and is fixed at RTL freeze. The
+channels were first 6.97 um wide, and the bands' rows then could not carry
+the crossbar and result buses at the west end of each group, so the channels
+are at their 8 um limit (7.99 um on the site grid) and the bands are 2.2 um
+taller. The bands are sized so that the outline is exactly 2:1. The top's
+8,885 um² of routed cells fill about 40% of its rows, and the reset
+pipeline, fence mask and configuration unit use the spine and the west
+margin.
 
 Cores 0 to 15 sit on the north edge and cores 16 to 31 on the south edge,
-both west to east. The 313 um of each edge east of the margin gives each core
-a span of 19.58 um for its 157 signal pins (112 in, 45 out), in bit order on
+both west to east. The 322 um of each edge east of the margin gives each core
+a span of 20.16 um for its 157 signal pins (112 in, 45 out), in bit order on
 M5 and M7. That is about 8 pins a micron against about 36 M5 and M7 tracks a
 micron. A group's four tiles lie under its eight cores, so a group spans about
-156 um of edge and a request travels at most about 400 um to its tile.
+161 um of edge and a request travels at most about 400 um to its tile.
 
 10 Power Grid
 =============
@@ -281,7 +285,10 @@ micron. A group's four tiles lie under its eight cores, so a group spans about
 The tiles have M1 and M2 rails and M5 straps, and their supply pins are the
 M5 straps. The top has rails in its own rows, M6 and M7 straps that reach the
 tiles' M5 pins, and an M8 and M9 mesh whose M9 straps are the block's supply
-pins. The drops of the two levels add, so the 2% static limit per rail is
+pins. Six M7 pairs a column (6.55 um apart) run through the bands and the
+spine, one of them centred on each channel, and the rails rise to them
+through stacked vias. M6 straps over each tile join its M5 pins to the M7
+pairs of the channels on either side. The drops of the two levels add, so the 2% static limit per rail is
 shared out as given in the following table.
 
 ========== ============ =====================

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
 set ::clock_tree_built 1
-open_stage 9_route.odb
+open_stage 9_eco.odb
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -16,7 +16,7 @@ set row_height         0.270
 set site_width         0.054
 set core_margin        0.54
 set west_margin        12.0
-set channel_width      7.0
+set channel_width      8.0
 set channel_limit      8.0
 set spine_height       6.0
 set tile_halo          0.54
@@ -61,8 +61,8 @@ set mesh_offset        2.7
 set m6_m7_cut_pitch    {0.34 0.08}
 set m8_m9_cut_pitch    0.114
 
-# Until the tile's own power run gives a figure, each tile is taken to draw
-# 10 mW in the drop estimate, about 1.5 times its placed estimate at TT.
+# The drop estimate takes 10 mW a tile, about twice the tile's power in
+# its own sign-off run at TT, as a margin for busier workloads.
 set tile_power         0.010
 set supply_voltage     0.63
 
@@ -126,6 +126,13 @@ set port_window        30
 # M6 and M7.
 set groute_adjustment  {M2 0.35 M3 0.30 M4 0.30 M5 0.20 M6 0.15 M7 0.15}
 set route_iterations   64
+
+# ----------------------------------------------------------------------------
+# Routed timing ECO
+# ----------------------------------------------------------------------------
+# Setup slack in ps that the ECO aims to leave, for the sign-off timer's own
+# extraction.
+set eco_setup_margin   5
 
 # ----------------------------------------------------------------------------
 # Finish

@@ -37,7 +37,9 @@ INPUTS_smelt_fpu_6_place     := $(TOP)/5_scan.odb $(TOP_FLOW)/place.tcl $(TOP_FL
 INPUTS_smelt_fpu_7_cts       := $(TOP)/6_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_report.tcl $(TILE_LIB_FF) $(TOP_SHARE)
 INPUTS_smelt_fpu_8_groute    := $(TOP)/7_cts.odb $(TOP_FLOW)/groute.tcl $(TOP_FLOW)/clock_report.tcl $(TILE_LIB_FF) $(TOP_SHARE)
 INPUTS_smelt_fpu_9_route     := $(TOP)/8_groute.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/clock_report.tcl $(TILE_LIB_FF) $(TOP_SHARE)
-INPUTS_smelt_fpu_10_final    := $(TOP)/9_route.odb $(TOP_FLOW)/finish.tcl $(TOP_FLOW)/clock_report.tcl flow/merge_gds.py \
+INPUTS_smelt_fpu_9_eco       := $(TOP)/9_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_report.tcl $(TILE_LIB_FF) $(TOP_SHARE) \
+                                $(wildcard tools/hooks/eco.tcl)
+INPUTS_smelt_fpu_10_final    := $(TOP)/9_eco.odb $(TOP_FLOW)/finish.tcl $(TOP_FLOW)/clock_report.tcl flow/merge_gds.py \
                                 $(TILE_LIB_FF) $(TILE_GDS) $(TOP_SHARE)
 
 $(TOP)/1_synth.v: $(TOP)/1_synth.inputs
@@ -67,6 +69,9 @@ $(TOP)/8_groute.odb: $(TOP)/8_groute.inputs
 $(TOP)/9_route.odb: $(TOP)/9_route.inputs
 	$(call timed,$(call top_layout,route,9_route,$(TOP_CORNERS)),9_route,$(TOP)/logs/9_route.log)
 
+$(TOP)/9_eco.odb: $(TOP)/9_eco.inputs
+	$(call timed,$(call top_layout,eco,9_eco,$(TOP_CORNERS)),9_eco,$(TOP)/logs/9_eco.log)
+
 # The GDS merge runs in the open layout viewer, which reads the DEF and
 # places the tile's own GDS under each tile instance.
 top_gds = GDS_DEF=$(TOP)/10_final.def GDS_OUT=$(TOP)/10_final.gds \
@@ -86,13 +91,16 @@ $(TOP)/smelt_fpu_placed.png: $(TOP)/6_place.odb $(TOP_FLOW)/image.tcl
 	    $(TOP_FLOW)/image.tcl > $(TOP)/logs/image.log 2>&1 \
 	    || { tail -5 $(TOP)/logs/image.log; exit 1; }
 
+$(TOP)/smelt_fpu_routed.png: $(TOP)/10_final.odb scripts/layout_image.tcl
+	@$(call layout_image,$(TOP)/10_final.def,$(TECH_LEF) $(SC_LEFS) $(TILE)/fpu_tile.lef,$@,$(TOP)/logs/image_routed.log,1600)
+
 top_check = $(top_env) CHECK_STAGE=$(1) \
             $(call layout,$(TOP_FLOW)/check_top_floorplan.tcl,$(TOP)/logs/check_$(1).log)
 
 scan_check = $(top_env) CHECK_STAGE=$(1) \
              $(call layout,$(TOP_FLOW)/check_scan.tcl,$(TOP)/logs/check_scan_$(1).log)
 
-.PHONY: synth-top floorplan-top place-top cts-top groute-top route-top final-top image-top
+.PHONY: synth-top floorplan-top place-top cts-top groute-top route-top eco-top final-top image-top
 .PHONY: check-floorplan-top check-scan-top early-top signoff-top top
 synth-top:     $(TOP)/1_synth.v
 floorplan-top: $(TOP)/4_pdn.odb
@@ -100,8 +108,9 @@ place-top:     $(TOP)/6_place.odb
 cts-top:       $(TOP)/7_cts.odb
 groute-top:    $(TOP)/8_groute.odb
 route-top:     $(TOP)/9_route.odb
+eco-top:       $(TOP)/9_eco.odb
 final-top:     $(TOP)/10_final.gds
-image-top:     $(TOP)/smelt_fpu_placed.png
+image-top:     $(TOP)/smelt_fpu_placed.png $(TOP)/smelt_fpu_routed.png
 
 check-floorplan-top: $(TOP)/6_place.odb
 	@$(call top_check,6_place); status=$$?; grep -E '^(FAIL|pass|CHECK)' $(TOP)/logs/check_6_place.log; exit $$status

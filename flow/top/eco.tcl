@@ -1,0 +1,31 @@
+# ============================================================================
+# eco.tcl  Top timing ECO on the routed database
+# ============================================================================
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
+set ::clock_tree_built 1
+open_stage 9_route.odb
+
+lassign [split $routing_layers -] bottom_layer top_layer
+set drc_report $build/reports/9_eco_drc.rpt
+file delete $drc_report
+set route_options [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -droute_end_iter $route_iterations -output_drc $drc_report -verbose 1]
+
+extract_for_timing 9_eco
+report_stage 9_eco_before_repair
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# The last setup misses after routing are mended here, on extracted wires,
+# with the margin that the sign-off timer's own extraction may take back.
+# Touched nets are routed again in place.
+source_hook eco
+
+extract_for_timing 9_eco
+report_stage 9_eco
+report_clock_arrival 9_eco
+
+save_stage 9_eco
