@@ -5,7 +5,7 @@ Smelt-FPU Integration Notes
 1 Design
 ========
 
-Smelt-FPU is a hard macro of about 390 x 195 um that serves the 32 cores of
+Smelt-FPU is a hard macro of 334.80 x 167.40 um that serves the 32 cores of
 one cluster as a shared FP32 pool, and the accelerator places it once in each
 of its 32 clusters. It is synchronous to one clock, core_clk, at 952 ps, and
 has no memory macros and no asynchronous input. The ports and their rules are
@@ -43,7 +43,7 @@ themselves are those of the LEF.
 =============================== ========= ============= =========================================
 Pins                            Edge      Layers        Order
 =============================== ========= ============= =========================================
-req_*, res_* of cores 0 to 15   north     M5, M7        core 0 at the west end, about 23 um a core,
+req_*, res_* of cores 0 to 15   north     M5, M7        core 0 at the west end, 20.16 um a core,
                                                         bits in order inside a core's span
 req_*, res_* of cores 16 to 31  south     M5, M7        core 16 at the west end, as on the north
 core_clk, core_rst_n            west      M6            near the middle of the edge, at the spine

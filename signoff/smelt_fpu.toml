@@ -34,12 +34,21 @@ lib  = { slow = "build/fpu_tile/fpu_tile_ss.lib", typical = "build/fpu_tile/fpu_
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "g_tile*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in and stitched after placement. Each chain joins one tile chain through lockup latches, and scan_out is gated by scan_en"
+reason = "scan flops are swapped in and stitched after placement. Each chain joins one tile chain through lockup latches, so each tile's scan_in pins are driven by a latch in place of a top scan_in port, and a tile reads scan_in only while scan_en is high. scan_out is gated by scan_en"
 
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches at each junction between a tile chain and the top's flops hold scan data for half a cycle against the skew between the levels"
+
+# ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+# Die outline fixed at RTL freeze: 334.80 x 167.40 um, from the tile's
+# outline at 72% utilization, 8 um channels and a 2:1 outline.
+[[goal]]
+figure = "die_area_um2"
+max    = 56045.6

@@ -10,6 +10,13 @@ open_stage 9_eco.odb
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
+# The keep-outs under the M7 straps served placement alone. Fill goes
+# under the straps too, or each piece of row between two keep-outs would
+# hold an n-well with no tap.
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
 filler_placement $fill_cells
 check_placement -verbose
 

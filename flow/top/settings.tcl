@@ -79,6 +79,7 @@ set scan_out_gate      AND2x2_ASAP7_75t_R
 # Placement
 # ----------------------------------------------------------------------------
 set place_density      0.60
+
 set strap_keepout      0.108
 # Scan flops keep a free site on each side, so that their five pins can be
 # reached in the crowded port strips.
@@ -131,8 +132,12 @@ set route_iterations   64
 # Routed timing ECO
 # ----------------------------------------------------------------------------
 # Setup slack in ps that the ECO aims to leave, for the sign-off timer's own
-# extraction.
+# extraction, and the margins in percent of the slew and load limits for
+# its repair of long routed nets, which the sign-off timer found over the
+# slew limit.
 set eco_setup_margin   5
+set eco_slew_margin    20
+set eco_cap_margin     20
 
 # ----------------------------------------------------------------------------
 # Finish

@@ -146,6 +146,20 @@ proc chain_flops {net flops} {
 # The last flop of a chain is a functional register far from the west
 # edge, so scan_out is gated with scan_en to avoid a functional path to the
 # port under its output budget.
+# The port buffers of scan_in and scan_out were placed beside the tile,
+# where the chain used to meet the port. Once the chain runs through the
+# top's flops to the west edge they would be a detour of up to 600 um, so
+# they join their port.
+proc move_port_buffers {net keep x y} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {$iterm eq $keep || $inst eq $keep} continue
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+}
+
 set report [open $build/reports/6_place_scan_chains.rpt w]
 puts $report [format "%-5s %-12s %-12s %-4s %-5s %6s %6s %6s %7s  %s" \
     chain "scan in" "scan out" tile chain before after "top" lockups "first and last top flop"]
@@ -175,6 +189,10 @@ foreach half {north south} {
         # Scan input, through the western flops, to the tile.
         set source [$tile_in getNet]
         set in_port [net_port $source]
+        if {$in_port ne "none"} {
+            lassign [port_location $in_port] x y
+            move_port_buffers $source $tile_in $x $y
+        }
         $tile_in disconnect
         set net [chain_flops $source $before]
         set latch [add_lockup "scan_lockup_in_$chain" $clock $tile_in]
@@ -204,6 +222,7 @@ foreach half {north south} {
         lassign [port_location $out_port] x y
         $gate setLocation $x $y
         $gate setPlacementStatus PLACED
+        move_port_buffers $sink $gate $x $y
 
         incr stitched [llength $members]
         incr lockups 2
