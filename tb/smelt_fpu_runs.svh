@@ -23,31 +23,48 @@ function automatic void stall_feed(int group, int victim_port, int target, int f
     feed(group * PORTS + port, filler_set < 0 ? random_below(3) : filler_set, KIND_MAIN, target, 2);
 endfunction
 
-// FMA-class directed vectors sorted by their result, so that a stalled
-// pipe holds neighbours whose special cases differ
+// Directed vectors sorted by what they leave in the pipe, so that a stalled
+// pipe holds neighbours whose special cases differ. Conversions of negative
+// values to signed and to unsigned integers are kept apart, and each gives a
+// nonzero signed result or NV, so a held stage that takes a field of its
+// neighbour changes the result.
 function automatic void sort_classes();
   logic [151:0] word;
+  logic [4:0]   opcode;
+  logic [31:0]  a;
+  logic [31:0]  result;
+  logic [4:0]   flags;
   int           kind;
-  for (int i = 0; i < 3; i++) begin
+  for (int i = 0; i < CLASSES; i++) begin
     class_count[i] = 0;
     class_next[i]  = 0;
   end
   for (int i = 0; i < vector_count[SET_DIRECTED]; i++) begin
-    word = directed_vectors[i];
-    if (word[148:144] > 5'd6 || word[138:136] > 3'd4)
+    word   = directed_vectors[i];
+    opcode = word[148:144];
+    a      = word[135:104];
+    result = word[39:8];
+    flags  = word[4:0];
+    if (word[138:136] > 3'd4)
       continue;
-    if (word[39:8] == CANONICAL_NAN)
+    if (opcode <= 5'd6 && result == CANONICAL_NAN)
       kind = 0;
-    else if (word[38:31] == 8'd0)
+    else if (opcode <= 5'd6 && result[30:23] == 8'd0)
       kind = 1;
-    else
+    else if (opcode <= 5'd6)
       kind = 2;
+    else if (opcode == 5'd14 && a[31] && !flags[4] && result != '0)
+      kind = 3;
+    else if (opcode == 5'd15 && a[31] && a[30:23] < 8'd127 && flags[4])
+      kind = 4;
+    else
+      continue;
     class_index[kind][class_count[kind]] = i;
     class_count[kind]++;
   end
-  for (int i = 0; i < 3; i++)
+  for (int i = 0; i < CLASSES; i++)
     if (class_count[i] == 0)
-      fail($sformatf("directed vectors hold no multiply-add of result class %0d", i));
+      fail($sformatf("directed vectors hold no operation of class %0d", i));
 endfunction
 
 function automatic int class_vector(int kind);
@@ -58,8 +75,27 @@ endfunction
 
 function automatic void feed_mixed(int core, int tile, int depth);
   while (source_count[core] < depth)
-    push_index(core, SET_DIRECTED, class_vector(random_below(3)), tile, 0, EXPECT_ANY);
+    push_index(core, SET_DIRECTED, class_vector(random_below(CLASSES)), tile, 0, EXPECT_ANY);
 endfunction
+
+// The divider's count is set by the implementation. A run that follows
+// quotients measures it first, with one divide alone on every tile and every
+// result port free, and from then on expects every divide to take that
+// count from its start to its finished quotient.
+task automatic measure_divider();
+  int start = cycle + 2;
+  int latency;
+  for (int tile = 0; tile < tile_total; tile++)
+    push_vector((tile / 4) * PORTS + tile % 4, SET_DIVSQRT, KIND_DIV, tile % 4, start, EXPECT_ACCEPT);
+  drain(200);
+  latency = last_latency[0];
+  for (int tile = 1; tile < tile_total; tile++)
+    if (last_latency[(tile / 4) * PORTS + tile % 4] != latency)
+      fail($sformatf("a lone divide took %0d cycles on tile 0 and %0d on tile %0d",
+                     latency, last_latency[(tile / 4) * PORTS + tile % 4], tile));
+  $display("a lone divide returns after %0d cycles", latency);
+  divider_latency = latency;
+endtask
 
 function automatic void clear_strict();
   for (int tile = 0; tile < tile_total; tile++)
@@ -74,6 +110,30 @@ endfunction
 // ============================================================================
 // directed_ops
 // ============================================================================
+
+// Multiply-adds whose product cancels against the addend to about 2^-39 of
+// itself, some into subnormals. Results are from the reference model, and
+// every one is exact.
+localparam int CANCEL_CASES = 8;
+
+function automatic op_t cancel_op(int index, int tile);
+  // {opcode, rm}, a, b, c and result
+  logic [135:0] fields [CANCEL_CASES] = '{
+    {8'h00, 32'h1580000F, 32'h3D80000B, 32'h9380001A, 32'h00528000},
+    {8'h09, 32'h55000018, 32'h02800005, 32'h1800001D, 32'h04700000},
+    {8'h12, 32'h13800002, 32'h44800037, 32'h18800039, 32'h84DC0000},
+    {8'h1B, 32'h12800002, 32'h4880003C, 32'h9B80003E, 32'h87F00000},
+    {8'h04, 32'h20000037, 32'h3E000002, 32'h9E800039, 32'h0ADC0000},
+    {8'h08, 32'h23800016, 32'h3E000005, 32'h2200001B, 32'h0E5C0000},
+    {8'h11, 32'h06000002, 32'h5F80003C, 32'h2600003E, 32'h92700000},
+    {8'h1A, 32'h2C000004, 32'h3B000019, 32'hA780001D, 32'h93C80000}
+  };
+  op_t op = '0;
+  {op.opcode, op.rm, op.a, op.b, op.c, op.result} = fields[index];
+  op.tile = 2'(tile);
+  return op;
+endfunction
+
 task automatic run_directed_ops();
   logic [151:0] word;
   int           core;
@@ -88,6 +148,14 @@ task automatic run_directed_ops();
     while (source_full(core))
       tick();
     push_index(core, SET_DIRECTED, i, (i + i / CORES) % 4, 0, EXPECT_ANY);
+  end
+  for (int tile = 0; tile < tile_total; tile++) begin
+    core = (tile / 4) * PORTS + tile % 4 + 4;
+    for (int i = 0; i < CANCEL_CASES; i++) begin
+      while (source_full(core))
+        tick();
+      push_custom(core, cancel_op(i, tile % 4), 0, EXPECT_ANY);
+    end
   end
   drain(5000);
 endtask
@@ -133,6 +201,7 @@ task automatic run_collide();
   load_vectors(SET_FMA);
   load_vectors(SET_RANDOM);
   load_vectors(SET_DIVSQRT);
+  measure_divider();
   for (int phase = 0; phase < 3; phase++) begin
     clear_strict();
     for (int group = 0; group < group_total; group++)
@@ -172,6 +241,7 @@ task automatic run_writeback();
   load_vectors(SET_FMA);
   load_vectors(SET_DIVSQRT);
   set_cores(100, 0);
+  measure_divider();
 
   for (int i = 0; i < 4; i++)
     wait_check[cores[i]] = 1'b1;
@@ -221,6 +291,7 @@ task automatic run_divmix();
   load_vectors(SET_RANDOM);
   load_vectors(SET_DIVSQRT);
   set_cores(100, 0);
+  measure_divider();
 
   // Mixed divide, square root and FMA in one tile
   repeat (300) begin
@@ -321,6 +392,7 @@ task automatic run_queue_stall();
   load_vectors(SET_RANDOM);
   load_vectors(SET_DIVSQRT);
   set_cores(100, 0);
+  measure_divider();
   for (int tile = 0; tile < tile_total; tile++)
     stalled[tile] = 0;
   for (int phase = 0; phase < 8; phase++) begin
@@ -351,8 +423,10 @@ task automatic run_queue_stall();
   // fillers keep full of ops whose special cases differ from their
   // neighbours'. The fillers pause before each burst so that the queue
   // starts low, and the burst offset sweeps over six cycles because the
-  // divide latency is left to the implementation. The target tile holds
-  // no divide, so its issue_ready is checked exactly in every cycle.
+  // divide latency is left to the implementation. In every other burst a
+  // fifth core's divide enters the target tile while the fillers pause, so
+  // its quotient is finished into a full queue and closes issue with S4
+  // empty.
   sort_classes();
   for (int phase = 0; phase < 4; phase++) begin
     start = cycle;
@@ -367,6 +441,9 @@ task automatic run_queue_stall();
             push_vector(group * PORTS + 7, SET_DIVSQRT, KIND_DIV, (target + 1 + i) % 4, cycle + 1 + i, EXPECT_ANY);
           for (int i = 0; i < 4; i++)
             push_vector(group * PORTS + 7, SET_FMA, KIND_MAIN, target, cycle + offset + i, EXPECT_ANY);
+          if (burst % 2 == 0)
+            push_vector(group * PORTS + 5, SET_DIVSQRT, KIND_DIV, target, cycle + offset - 6 + (burst / 6) % 4,
+                        EXPECT_ANY);
         end
       end
       if (step < offset - 6 || step >= offset)
@@ -378,12 +455,14 @@ task automatic run_queue_stall();
     drain(2000);
   end
   for (int tile = 0; tile < tile_total; tile++) begin
-    $display("tile %0d: %0d requests checked against the ready rules, %0d with the queue full and S4 empty, %0d holds of a full pipe",
-             tile, ready_checks[tile], full_idle_grants[tile], full_holds[tile]);
+    $display("tile %0d: %0d requests checked against the ready rules, %0d with the queue full and S4 empty, %0d holds of a full pipe, %0d refused for a waiting quotient alone",
+             tile, ready_checks[tile], full_idle_grants[tile], full_holds[tile], quotient_closes[tile]);
     if (full_idle_grants[tile] == 0)
       fail($sformatf("tile %0d never took a request with its queue full and S4 empty", tile));
     if (full_holds[tile] == 0)
       fail($sformatf("tile %0d never held with S2, S1 and its input register loaded", tile));
+    if (quotient_closes[tile] == 0)
+      fail($sformatf("tile %0d never refused a request for a waiting quotient alone", tile));
   end
 endtask
 
@@ -407,6 +486,7 @@ task automatic run_fence();
   load_vectors(SET_DIVSQRT);
   replay_age_limit   = 5000;
   accepted_age_limit = 800;
+  measure_divider();
 
   // Fence and unfence in mid-traffic
   set_cores(40, 0);
@@ -633,6 +713,7 @@ task automatic run_reset();
   load_vectors(SET_FMA);
   load_vectors(SET_DIVSQRT);
   set_cores(100, 0);
+  measure_divider();
 
   // Reset in mid-traffic with results in every queue
   repeat (250) begin

@@ -37,6 +37,8 @@ module smelt_fpu_tb;
   localparam int HISTORY         = 32;
   localparam int DEAD_CYCLES     = 64;
   localparam int MAX_ERRORS      = 30;
+  localparam int CLASSES         = 5;
+  localparam int NEVER           = 32'h7FFF_FFFF;
 
   localparam logic [4:0]  OP_FDIV       = 5'd7;
   localparam logic [4:0]  OP_FSQRT      = 5'd8;
@@ -244,8 +246,10 @@ module smelt_fpu_tb;
   int  main_seq_next [TILES][PORTS];
   int  main_seq_pop  [TILES][PORTS];
 
-  // Tile occupancy by the ready rules, followed while no divide is in the
-  // tile. Stage bit 0 is the input register, bits 1 to 4 are S1 to S4.
+  // Tile occupancy by the ready rules. Stage bit 0 is the input register,
+  // bits 1 to 4 are S1 to S4. A divide is followed once the run has
+  // measured the divider's count, and before that its tile goes unchecked
+  // until it is empty again.
   bit          occupancy_known  [TILES];
   logic [4:0]  stage_valid      [TILES];
   int          queue_level      [TILES];
@@ -255,15 +259,25 @@ module smelt_fpu_tb;
   bit          ready_known      [TILES];
   bit          ready_expected   [TILES];
   bit          ready_full_idle  [TILES];
+  bit          ready_quotient   [TILES];
   int          ready_checks     [TILES];
   int          full_idle_grants [TILES];
   int          full_holds       [TILES];
+  int          quotient_closes  [TILES];
 
-  // FMA-class directed vectors by result: canonical NaN, zero or
-  // subnormal, and the rest
-  int  class_index [3][VECTOR_DEPTH];
-  int  class_count [3];
-  int  class_next  [3];
+  // Divider of each tile and its quotients in the queue
+  int          divider_latency  = 0;
+  bit          divider_busy     [TILES];
+  int          divider_done     [TILES];
+  int          divider_free     [TILES];
+  int          quotients_queued [TILES];
+
+  // Directed vectors by the state they leave in the pipe: multiply-adds
+  // with a canonical NaN, a zero or subnormal, or another result, and
+  // conversions of negative values to signed and to unsigned integers
+  int  class_index [CLASSES][VECTOR_DEPTH];
+  int  class_count [CLASSES];
+  int  class_next  [CLASSES];
 
   // Configuration unit and fence
   bit          cfg_busy       = 1'b0;
@@ -569,6 +583,11 @@ module smelt_fpu_tb;
       ready_known[tile]      = 1'b0;
       ready_expected[tile]   = 1'b1;
       ready_full_idle[tile]  = 1'b0;
+      ready_quotient[tile]   = 1'b0;
+      divider_busy[tile]     = 1'b0;
+      divider_done[tile]     = 0;
+      divider_free[tile]     = 0;
+      quotients_queued[tile] = 0;
       for (int port = 0; port < PORTS; port++) begin
         main_seq_next[tile][port] = 0;
         main_seq_pop[tile][port]  = 0;
@@ -679,6 +698,7 @@ module smelt_fpu_tb;
     int         pointer = arb_pointer[tile];
     bit         blocked;
     bit         legal;
+    bit         divide_ready;
     int         start;
     int         found;
     int         expected;
@@ -720,12 +740,15 @@ module smelt_fpu_tb;
     if (!blocked && eligible != '0 && granted == '0)
       stall_cycles[tile]++;
 
-    // issue_ready by the ready rules, where the tile holds no divide
-    expected = arb_prev_div[tile] ? first_main : first_any;
+    // issue_ready and div_ready by the ready rules
+    divide_ready = !ready_known[tile] || cycle - 1 >= divider_free[tile];
+    expected = (arb_prev_div[tile] || !divide_ready) ? first_main : first_any;
+    if (checks_on && ready_known[tile] && !blocked && winner >= 0 && divide[winner] && !divide_ready)
+      fail($sformatf("tile %0d granted a divide to port %0d while div_ready must be low", tile, winner));
     if (checks_on && ready_known[tile] && !blocked && expected >= 0) begin
       if (!ready_expected[tile] && granted != '0)
-        fail($sformatf("tile %0d granted port %0d while issue_ready must be low (queue %0d, stages %b)",
-                       tile, winner, queue_level[tile], stage_valid[tile]));
+        fail($sformatf("tile %0d granted port %0d while issue_ready must be low (queue %0d, stages %b, quotient waiting %b)",
+                       tile, winner, queue_level[tile], stage_valid[tile], ready_quotient[tile]));
       else if (ready_expected[tile] && granted == '0)
         fail($sformatf("tile %0d refused requests %b while issue_ready must be high (queue %0d, stages %b)",
                        tile, eligible, queue_level[tile], stage_valid[tile]));
@@ -733,6 +756,8 @@ module smelt_fpu_tb;
         ready_checks[tile]++;
         if (ready_full_idle[tile])
           full_idle_grants[tile]++;
+      end else if (ready_quotient[tile]) begin
+        quotient_closes[tile]++;
       end
     end
 
@@ -855,6 +880,13 @@ module smelt_fpu_tb;
       if (data !== op.result || flags !== op.flags)
         fail($sformatf("core %0d tag %0d tile %0d op %0d rm %0d a %08h b %08h c %08h: got %08h flags %05b, expected %08h flags %05b",
                        core, tag, tile, op.opcode, op.rm, op.a, op.b, op.c, data, flags, op.result, op.flags));
+      if (is_div(op.opcode, op.rm) && occupancy_known[tile] && divider_latency > 0) begin
+        if (quotients_queued[tile] == 0)
+          fail($sformatf("core %0d tag %0d quotient of tile %0d returned before the divider's count allows",
+                         core, tag, tile));
+        else
+          quotients_queued[tile]--;
+      end
       if (!is_div(op.opcode, op.rm)) begin
         if (latency < FMA_LATENCY)
           fail($sformatf("core %0d tag %0d main-pipe result after %0d cycles, earlier than %0d",
@@ -921,40 +953,67 @@ module smelt_fpu_tb;
     bit advance;
     bit main_write;
     bit s4_next;
+    bit quotient_done;
+    bit quotient_write;
     int free_next;
     for (int tile = 0; tile < tile_total; tile++) begin
-      advance    = !(stage_valid[tile][4] && queue_level[tile] == 4);
-      main_write = stage_valid[tile][4] && queue_level[tile] < 4;
-      s4_next    = advance ? stage_valid[tile][3] : stage_valid[tile][4];
-      free_next  = 4 - queue_level[tile] - int'(main_write);
+      advance        = !(stage_valid[tile][4] && queue_level[tile] == 4);
+      main_write     = stage_valid[tile][4] && queue_level[tile] < 4;
+      s4_next        = advance ? stage_valid[tile][3] : stage_valid[tile][4];
+      quotient_done  = divider_busy[tile] && cycle - 1 >= divider_done[tile];
+      quotient_write = quotient_done && queue_level[tile] + int'(main_write) < 4;
+      free_next      = 4 - queue_level[tile] - int'(main_write) - int'(quotient_write);
 
+      // A quotient left waiting also closes issue at three or more entries
       ready_known[tile]     = occupancy_known[tile];
-      ready_expected[tile]  = !(s4_next && free_next == 0);
+      ready_expected[tile]  = !(s4_next && free_next == 0) && !(quotient_done && !quotient_write && free_next <= 1);
       ready_full_idle[tile] = free_next == 0 && !s4_next;
+      ready_quotient[tile]  = quotient_done && !quotient_write && !s4_next;
       if (occupancy_known[tile] && !advance && stage_valid[tile][2:0] == 3'b111)
         full_holds[tile]++;
 
+      // Pipe and queue
       if (advance)
         stage_valid[tile][4:1] = stage_valid[tile][3:0];
-      if (tile_granted[tile])
+      if (tile_granted[tile] && !tile_granted_div[tile])
         stage_valid[tile][0] = 1'b1;
       else if (advance)
         stage_valid[tile][0] = 1'b0;
-      queue_level[tile] += int'(main_write) - int'(tile_popped[tile]);
+      queue_level[tile] += int'(main_write) + int'(quotient_write) - int'(tile_popped[tile]);
 
       if (occupancy_known[tile] && (queue_level[tile] < 0 || queue_level[tile] > 4)) begin
         fail($sformatf("tile %0d returned a result that its pipeline timing does not allow (queue level %0d)",
                        tile, queue_level[tile]));
         occupancy_known[tile] = 1'b0;
       end
-      if (tile_granted_div[tile])
-        occupancy_known[tile] = 1'b0;
+
+      // Divider. A granted divide starts in the next cycle. A lone divide
+      // starts two cycles after it is presented and its quotient is shown
+      // two cycles after it is finished, which the measured latency
+      // includes. div_ready rises in the second cycle after the write.
+      if (quotient_write) begin
+        divider_busy[tile] = 1'b0;
+        divider_free[tile] = cycle + 1;
+        quotients_queued[tile]++;
+      end
+      if (tile_granted_div[tile]) begin
+        if (divider_latency > 0 && !divider_busy[tile]) begin
+          divider_busy[tile] = 1'b1;
+          divider_done[tile] = cycle + divider_latency - 4;
+          divider_free[tile] = NEVER;
+        end else begin
+          occupancy_known[tile] = 1'b0;
+        end
+      end
 
       // An empty tile is known again
       if (!occupancy_known[tile] && in_tile[tile] == 0) begin
-        occupancy_known[tile] = 1'b1;
-        stage_valid[tile]     = '0;
-        queue_level[tile]     = 0;
+        occupancy_known[tile]  = 1'b1;
+        stage_valid[tile]      = '0;
+        queue_level[tile]      = 0;
+        divider_busy[tile]     = 1'b0;
+        divider_free[tile]     = cycle;
+        quotients_queued[tile] = 0;
       end
       tile_granted[tile]     = 1'b0;
       tile_granted_div[tile] = 1'b0;
@@ -1392,6 +1451,7 @@ module smelt_fpu_tb;
       ready_checks[tile]     = 0;
       full_idle_grants[tile] = 0;
       full_holds[tile]       = 0;
+      quotient_closes[tile]  = 0;
       for (int i = 0; i < HISTORY; i++) begin
         accept_history[tile][i] = '0;
         nack_history[tile][i]   = '0;
