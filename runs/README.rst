@@ -20,4 +20,11 @@ r04    smelt_fpu   bench and mutants          n/a          n/a       n/a      n/
 r05    smelt_fpu   clock tree (CI)            +11.8        0         +6.4     n/a       n/a       66857  8,449.3
 r05    smelt_fpu   global route (scratch)     -27.0        -252.9    -3.9     0         n/a       69961  8,951.6
 r05    smelt_fpu   detailed route (scratch)   +39.2        n/a       +6.3     0         839       69961  8,832
+r06    smelt_fpu   detailed route, A          +27.0        0         +7.6     0         0         68581  8,644.9
+r06    smelt_fpu   detailed route, B          stopped      n/a       n/a      0         19        n/a    n/a
+r06    smelt_fpu   detailed route, C          +26.1        0         +7.7     0         0         72240  8,885.3
+r06    smelt_fpu   detailed route, D          -0.6         -0.6      +7.9     0         0         67700  9,414.3
+r06    smelt_fpu   routed ECO, D              +4.8         0         +7.9     0         0         67700  9,414.3
+r06    smelt_fpu   detailed route, E          +23.1        0         +8.7     0         0         67267  8,579.3
+r07    smelt_fpu   final, sign-off            see r07      see r07   see r07  0         0         see    see r07
 =====  ==========  =========================  ===========  ========  =======  ========  ========  =====  ===========
