@@ -268,9 +268,16 @@ channels were first 6.97 um wide, and the bands' rows then could not carry
 the crossbar and result buses at the west end of each group, so the channels
 are at their 8 um limit (7.99 um on the site grid) and the bands are 2.2 um
 taller. The bands are sized so that the outline is exactly 2:1. The top's
-8,885 um² of routed cells fill about 40% of its rows, and the reset
+8,789 um² of routed cells fill about 40% of its rows, and the reset
 pipeline, fence mask and configuration unit use the spine and the west
 margin.
+
+The RTL is frozen at commit 21124ba, the last change to rtl/, and the
+outlines that the tile's 72% utilization gives are fixed with it: the tile
+at 31.32 x 62.64 um (1,961.9 um²) and the top at 334.80 x 167.40 um
+(56,045.5 um²). Each is a goal on die_area_um2 in its level's sign-off
+configuration. A later RTL change needs a reason from a report, a review or
+a failing test.
 
 Cores 0 to 15 sit on the north edge and cores 16 to 31 on the south edge,
 both west to east. The 322 um of each edge east of the margin gives each core

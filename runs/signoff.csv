@@ -14,3 +14,19 @@ fpu_tile,setup_slack_ns,0.00175
 fpu_tile,synth_cells,9839
 fpu_tile,timed_endpoints,4216
 fpu_tile,wire_length_um,48240.3
+smelt_fpu,bench_ack_offset_cycles,2
+smelt_fpu,bench_fma_latency_cycles,8
+smelt_fpu,bench_fma_per_cycle,16
+smelt_fpu,cell_area_um2,8788.78
+smelt_fpu,core_area_um2,55504.3
+smelt_fpu,die_area_um2,56045.5
+smelt_fpu,excepted_endpoints,0
+smelt_fpu,exceptions,2
+smelt_fpu,gflops,33.6134
+smelt_fpu,hold_slack_ns,0.007835
+smelt_fpu,period_ns,0.952
+smelt_fpu,power_mw,48.8205
+smelt_fpu,setup_slack_ns,0.042029
+smelt_fpu,synth_cells,28960
+smelt_fpu,timed_endpoints,35208
+smelt_fpu,wire_length_um,1.09509e+06

@@ -1,0 +1,78 @@
+r07 Whole sign-off runs of the top
+==================================
+
+The first whole run of the sign-off command on smelt_fpu took the routed
+top of r06 (run D with its ECO, commit 1dc2242). It was stopped after 39
+minutes, once three failures were read and their fixes were clear. By then
+placement, structure, design, crossings, grid, bench, coverage, parasitics,
+slack, corners, macros, routing, power, gatesim and ir had passed (the drop
+was within 1.2%). The drc, rtl and mutants checks, the timing audit
+(clocks, sdc, constrained, exceptions), levels, goals and record had not
+finished and were not judged.
+
+The three failures and their fixes (commit 15421fb) are given in the
+following table.
+
+============  =============================================  ===============================================
+Check         Report                                         Cause and fix
+============  =============================================  ===============================================
+electrical    slew/func/SS: 37 pins over; worst              The scan ports' buffers were placed beside the
+              rebuffer16207/A 0.6011 ns (at most 0.32)       tiles before stitching, so scan_out ran from its
+                                                             gate at the west edge to a buffer near the tile
+                                                             and back, about 600 um. Stitching now moves them
+                                                             to their ports, and the ECO repairs slew and
+                                                             load with 20% margins.
+lvs           wells: 2631 n-wells reach no tap               The keep-outs under the M7 straps also kept
+              (fill every row)                               fill out and split each row's well. They are
+                                                             removed before fill.
+equiv         macros: 32 of 1920 macro inputs differ         Lockup latches drive the tiles' scan_in pins
+              from the synthesised netlist:                  in place of the top's scan_in ports. A tile
+              g_tile[9].u_tile/scan_in[0] and 31 more        reads scan_in only with scan_en high, so the
+                                                             comparison holds the pins at 0, as scan_en.
+============  =============================================  ===============================================
+
+The flow of 15421fb changes the placement, and its route came out clean
+with more margin than D. The following table gives that flow (four
+threads), which a clean-clone CI run reproduced exactly.
+
+=====================  ===================  ==============  ==============
+Stage                  SS setup (WNS/TNS)   SS hold         FF hold
+=====================  ===================  ==============  ==============
+7_cts                  +24.6 / 0            +19.2           +5.9
+8_groute               +9.5 / 0             +22.8           -0.6 / -0.6
+9_route                +37.2 / 0            +23.2           +7.9
+9_eco, 10_final        +37.2 / 0            +23.2           +7.9
+=====================  ===================  ==============  ==============
+
+The second whole run, on that layout, passed 28 checks and failed one:
+levels, because the tile's own whole run had been started again for its
+new bench at the same time and had no report yet. The tile's run then
+ended in SIGNOFF PASS on the same GDS and RTL, and a run of levels alone
+passed. The main figures of the second run are given in the following
+table.
+
+=============================  ===================  ==================
+Figure                         Value                Limit
+=============================  ===================  ==================
+Setup slack, SS                +42.0 ps             >= 0
+Hold slack, FF (SS)            +7.8 ps (+23.2 ps)   >= 0
+Port-register skew             22.0 ps              30 ps
+Clock skew, top registers      41.3 ps              n/a
+Static drop                    0.63% (4.38 mV)      1.2%
+Power, workload at 952 ps      48.8 mW              n/a
+Router and DRC violations      0, 0                 0
+Coverage, lines and branches   98.98%, 99.38%       90%
+Mutants, all and control       28 of 30, 20 of 20   26 of 30, 14 of 20
+Die area                       56,045.5 um2         goal 56,045.6 um2
+=============================  ===================  ==================
+
+The DRC deck left 128,234 markers in the rules that stock blocks break
+too, which it does not judge. The mutant survivors are those of r04. The
+sign-off command times the top with the tile's Liberty views, so its slack
+leaves out paths inside the tiles. The project's flat timing of the same
+layout, with every tile's netlist and parasitics, gave +7.1 ps setup at SS
+and +7.9 ps hold at FF in functional mode, and passed shift mode at SS and
+FF.
+
+A third whole run, with the tile's report in place, decides the verdict;
+its result is in the README.
