@@ -34,7 +34,9 @@ The wider channels alone (D) routed clean and gave the least congestion, so
 the strap count was not the cause. Run A's layout was taken through the
 sign-off command's layout group, whose static drop came out at 1.36% on VDD
 and 1.42% on VSS against the top's 1.2%, with the worst cells in the bands
-(a clock buffer at 113.8, 158.5 um). C and E gave the tiles their own M7
+(a clock buffer at 113.8, 158.5 um). That scratch copy had no report of the
+tile's own run, so the drop counted no power for the tiles and the true
+figure is higher. C and E gave the tiles their own M7
 pairs but left the bands' rails on three or four pairs a column, and their
 estimates stayed above D's. D was kept: 6.97 um channels become 7.99 um and
 the grid is unchanged. B, with a lower placement density, ended its

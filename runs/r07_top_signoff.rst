@@ -5,8 +5,7 @@ The first whole run of the sign-off command on smelt_fpu took the routed
 top of r06 (run D with its ECO, commit 1dc2242). It was stopped after 39
 minutes, once three failures were read and their fixes were clear. By then
 placement, structure, design, crossings, grid, bench, coverage, parasitics,
-slack, corners, macros, routing, power, gatesim and ir had passed (the drop
-was within 1.2%). The drc, rtl and mutants checks, the timing audit
+slack, corners, macros, routing, power, gatesim and ir had passed. The drc, rtl and mutants checks, the timing audit
 (clocks, sdc, constrained, exceptions), levels, goals and record had not
 finished and were not judged.
 
@@ -46,9 +45,17 @@ Stage                  SS setup (WNS/TNS)   SS hold         FF hold
 
 The second whole run, on that layout, passed 28 checks and failed one:
 levels, because the tile's own whole run had been started again for its
-new bench at the same time and had no report yet. The tile's run then
-ended in SIGNOFF PASS on the same GDS and RTL, and a run of levels alone
-passed. The main figures of the second run are given in the following
+new bench at the same time and had no report yet. Without that report the
+run also counted no power for the tiles (macro power 0 mW), so its power
+(48.8 mW) and drop (0.63%) left the tiles out, and it recorded that power
+in runs/signoff.csv.
+
+The third whole run, with the tile's report in place (SIGNOFF PASS on the
+same GDS and RTL), passed 29 checks, levels included, and failed record:
+its power of 127.9 mW, now with 79.1 mW for the sixteen tiles, is not
+within 2% of the 48.8 mW that the second run had recorded. Every other
+figure agreed. A fourth whole run, with --record, writes the corrected
+figures. The main figures of the third run are given in the following
 table.
 
 =============================  ===================  ==================
@@ -58,21 +65,23 @@ Setup slack, SS                +42.0 ps             >= 0
 Hold slack, FF (SS)            +7.8 ps (+23.2 ps)   >= 0
 Port-register skew             22.0 ps              30 ps
 Clock skew, top registers      41.3 ps              n/a
-Static drop                    0.63% (4.38 mV)      1.2%
-Power, workload at 952 ps      48.8 mW              n/a
+Static drop                    1.11% (7.75 mV)      1.2%
+Power, workload at 952 ps      127.9 mW             n/a
+Power of the tiles             79.1 mW              n/a
 Router and DRC violations      0, 0                 0
 Coverage, lines and branches   98.98%, 99.38%       90%
 Mutants, all and control       28 of 30, 20 of 20   26 of 30, 14 of 20
 Die area                       56,045.5 um2         goal 56,045.6 um2
+Cells, both levels             186,352              n/a
 =============================  ===================  ==================
 
-The DRC deck left 128,234 markers in the rules that stock blocks break
+The drop of 1.11% leaves 0.09% of the top's share. The three-pair grid of
+r06, which left the bands' rails farther from their straps, read 1.36% on
+VDD in the first run without the tiles' power, so the grid has no room to
+lose straps. The DRC deck left markers in the rules that stock blocks break
 too, which it does not judge. The mutant survivors are those of r04. The
 sign-off command times the top with the tile's Liberty views, so its slack
 leaves out paths inside the tiles. The project's flat timing of the same
 layout, with every tile's netlist and parasitics, gave +7.1 ps setup at SS
 and +7.9 ps hold at FF in functional mode, and passed shift mode at SS and
 FF.
-
-A third whole run, with the tile's report in place, decides the verdict;
-its result is in the README.

@@ -9,84 +9,116 @@ writeback, the configuration unit and the reset pipeline. Each tile executes
 fused multiply-add, divide and square root, compare, min/max and int32
 conversion with RISC-V F semantics, bit-exact against the reference model.
 
-![Placed top level](doc/images/smelt_fpu_placed.png)
+![Routed top level](doc/images/smelt_fpu_routed.png)
 
-The placed top level with its sixteen tiles, drawn by `make image-top` at
-commit `b417252` and scaled to 800 pixels wide.
+The routed top level (334.80 x 167.40 um) with its sixteen tiles, drawn
+without the supply grid by `make image-top` at commit `15421fb` and scaled to
+1,000 pixels wide. The tile's own routed layout is
+[doc/images/fpu_tile_routed.png](doc/images/fpu_tile_routed.png) (`make
+image-tile`), and the placed top is
+[doc/images/smelt_fpu_placed.png](doc/images/smelt_fpu_placed.png).
 
 ## Status
 
-The design is **not signed off**. The tile is signed off at its own level:
-a whole run of the sign-off command on `fpu_tile` ended in SIGNOFF PASS
-(figures in `runs/signoff.csv`). The top is placed, scan-stitched and clock-tree synthesized at full size and
-meets timing there, but its global route fails on congestion in the west half
-of the south band, and a detailed route made with that congestion allowed
-ends with 839 router violations. The full list of open items is
-`signoff/pending` and the table below. The figures come from runs of commit
-`b417252` and of the commits after it, which changed no RTL, constraint or
-layout script, unless a row says otherwise.
+The design is **not signed off** yet. The tile is: its whole sign-off run
+ended in SIGNOFF PASS. The top's last whole run (the third, `runs/r07`)
+passed 29 checks and failed one, record, because the power recorded by the
+second run had left out the tiles (48.8 mW against 127.9 mW). A fourth
+whole run with `--record` writes the corrected figures and is not part of
+this README.
+
+Both levels are routed to GDS with zero router violations and no DRC
+violation, and the whole sign-off run of each level is recorded in
+`runs/` with every miss listed. The figures in this README come from
+commits `15421fb` (layout) and `fc89886` (bench), and later commits changed
+only documents, the hand-off views' script and run records. The RTL is
+frozen at commit `21124ba`, and the die outline that follows from the
+tile's 72% utilization (334.80 x 167.40 um) is a goal on `die_area_um2`.
+The open items are listed in `signoff/pending` and below.
 
 Closed:
 - Specification, interface, design review (the plan's findings R1 to R13 and
   a second review's three cases) and integration notes in `doc/`.
 - Reference model, cross-checked against the host's C library on 861,172
   cases, and the two protocol models (`make model`).
-- Full-size RTL at 4 tiles a group, 12 testbench runs passing in the
-  simulator and in sign-off's Verilator build, mutants 28 of 30 and 20 of 20
-  at the top. The two survivors change no output (`runs/r04_bench_and_mutants.rst`).
-- Tile: synthesis to routed GDS with zero router violations and timing views
-  at SS, TT and FF. Whole sign-off run: SIGNOFF PASS, with coverage of 98.6%
-  of lines and 99.3% of branches and mutants 28 of 30 and 18 of 20.
-- Top: floorplan, pins, power grid to M9, scan chains with lockup latches,
-  placement and clock tree, with equivalence of its netlist to the RTL.
-- Project checks: floorplan and scan targets, four-state reset check, layout
-  targets, flat timing and the scan shift simulation.
+- Full-size RTL at 4 tiles a group, frozen at `21124ba`. Twelve testbench
+  runs pass in the simulator and in sign-off's Verilator build (about 3 s
+  together).
+- Tile: synthesis to routed GDS, timing views at SS, TT and FF written one
+  corner a session with scan_en left free. Whole sign-off run: SIGNOFF PASS
+  (27 checks).
+- Top: 8 um channels, power grid to M9, 32 scan chains with lockup latches,
+  placement, clock tree, global and detailed route, a routed timing ECO,
+  fill and GDS. Whole sign-off run: 29 checks passed, among them timing,
+  electrical, drop, DRC, LVS, equivalence, gate-level simulation, levels and
+  the die-area goal; record failed as above.
+- Flat timing of the top with all sixteen tiles' netlists and parasitics,
+  functional and shift mode at SS and FF: setup +7.1 ps, hold +7.9 ps.
+- Project checks: floorplan and scan targets, four-state reset check at both
+  levels (RTL and netlist), layout targets, the scan shift simulation (2
+  tile chains of 514 and 32 top chains of up to 739 flops) and equivalence
+  of each level's final netlist with its RTL.
+- Hand-off views (`make handoff`): GDS, LEF, netlists, SPEF, SDC and the
+  top's Liberty at SS and FF, written one corner a session.
 
 Open:
-- Top global routing (congestion at the south band's west end) and detailed
-  routing (839 router violations in the scratch run), so no top GDS, whole
-  top sign-off or hand-off views yet.
-- Placed instances of 260,609 against about 325,000: the tile came out
-  at about 11,000 cells against the plan's 18,000 and TILES_PER_GROUP is
-  already at its maximum. Nothing is added to reach the count.
-- Top port-register skew and the balance between the top's and the tiles'
-  clock arrival after routing (13.4 ps and 15.9 ps after the clock tree).
-- The tile's timing views give scan_out no arc, because they are written with
-  scan_en held at 0, so the 32 lockup latches behind the tiles are untimed in
-  the top's early sign-off run (listed in `signoff/pending`).
-- No run covers TILES_PER_GROUP of 2 or 3, because the bench can't override
-  parameters.
-- Four mutants survive the tile-level draw (an LZA count bit, the divider's
-  gate clock inverted, a side-path stage loading during a hold, and the
-  quotient term of issue_ready). They still need better tests.
-- RTL freeze is not declared.
+- The top's figures in `runs/signoff.csv` are the second run's, whose power
+  (48.8 mW) left out the tiles, so the record check fails until a whole run
+  with `--record` writes them again.
+- The top's static drop of 1.11% leaves 0.09% of its 1.2% share, so its
+  grid has no straps to spare.
+- Placed instances are 264,190 against about 325,000: each tile came out at
+  about 11,000 cells against the plan's 18,000, and TILES_PER_GROUP is
+  already at its maximum. Nothing is added to reach the count (listed in
+  `signoff/pending`).
+- Mutant survivors with arguments but no proof: at the top, 5
+  (`divsqrt_round.v:60`) and 13 (`fma_adder.v:48`), argued unobservable in
+  `runs/r04_bench_and_mutants.rst`; at the tile, 8 (the divider's gate
+  clocked on the wrong edge), which changes `out_data` and `out_flags` only
+  while `out_valid` is low, where the interface leaves them undefined (seen
+  in a lockstep run of all 16 tiles over all 12 runs, not proved).
+- No run covers TILES_PER_GROUP of 2 or 3, because the bench does not
+  override parameters.
+- The bench measures the divider's count once and expects every divide to
+  take it, which the interface implies but does not state.
+- The stage-report procedures of `flow/tile/load.tcl` and
+  `flow/top/load.tcl` overlap and are not yet one shared file.
+- Placement's timing repair is unsteady: small changes to the flow moved the
+  top's global-route overflow against reserved capacity from 2,510 to
+  11,546 edges, and one such run ended detailed routing with 698
+  violations (r06, r07). The committed flow routes clean, and CI
+  reproduces it exactly at four threads.
 
 ## Targets against measured results
 
 The targets are those of the specification. "Tile run" is the whole sign-off
-run of `fpu_tile` (SIGNOFF PASS) recorded in `runs/signoff.csv`; "CI run" is `make ci` on a
-clean clone; "route run" is the top's detailed route with congestion allowed
-(`runs/r05_top_route.rst`), which is not part of CI.
+run of `fpu_tile` at commit `fc89886`, "top run" the third whole sign-off
+run of `smelt_fpu`, on the layout of `15421fb` and the bench of `fc89886`
+(`runs/r07_top_signoff.rst`), "flow" the top's own final report at `15421fb`,
+which a clean-clone CI run reproduced exactly, "flat" the project's flat
+timing of the top with every tile's netlist and parasitics, and "targets"
+the project's target script on the final databases.
 
 | Target | Limit | Tile | Top | Source |
 |---|---|---|---|---|
-| Setup at SS, 952 ps | >= 0 | +1.75 ps | +11.8 ps after clock tree; -27.0 ps at global route | tile run; CI run; route run |
-| Hold at FF (and SS) | >= 0 | +4.78 ps | +6.4 ps after clock tree | tile run; CI run |
-| FMAs a cycle, sustained | >= 16 | 16 | | bench workload |
-| Peak throughput | >= 33.6 GFLOP/s | 33.6 (16 x 2 / 0.952 ns) | | bench workload |
-| Uncontended FMA latency | <= 14 cycles | 8 | | bench workload |
-| Accept/NACK offset | <= 4 cycles | 2 | | bench workload |
-| Tile utilization | 72% | 72.1% at floorplan, 77.4% routed | | tile run |
-| Plain channels | <= 8 um | | 6.966 um | top floorplan |
-| SLVT share | <= 35% | 23.4% | 21.1% after clock tree | tile run; CI run |
-| Static IR drop | 0.8% tile, 1.2% top | 0.22% | 0.84% VDD, 0.93% VSS (estimate at placement, 10 mW a tile) | tile run; top placement |
-| Bit-slice registers at final route | within 1 um | 0 um (301 registers) | | target script |
-| Port-register skew | <= 30 ps | 8.8 ps | 13.4 ps after clock tree; about 50 ps at global route | tile run; CI run; route run |
-| Top to tile clock arrival | within 30 ps | | 15.9 ps after clock tree | target script, CI run |
-| Router violations | 0 | 0 | 839 | tile run; route run |
-| Placed instances | about 325,000 | 10,937 a tile | 260,609 in all after the top's clock tree | target script, CI run |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 20 of 20 | tile run; sign-off mutants at the top |
-| Coverage | 90% lines and branches | 98.6%, 99.3% | | tile run |
+| Setup at SS, 952 ps | >= 0 | +1.75 ps | +42.0 ps; flat +7.1 ps | tile run; top run; flat |
+| Hold at FF (and SS) | >= 0 | +4.78 ps | +7.8 ps (SS +23.2 ps); flat +7.9 ps | tile run; top run; flat |
+| FMAs a cycle, sustained | >= 16 | 16 | 16 | bench workload |
+| Peak throughput | >= 33.6 GFLOP/s | | 33.6 (16 x 2 / 0.952 ns) | top run |
+| Uncontended FMA latency | <= 14 cycles | 8 | 8 | bench workload |
+| Accept/NACK offset | <= 4 cycles | 2 | 2 | bench workload |
+| Tile utilization | 72% | 72.1% at floorplan, 77.4% routed | | tile run, targets |
+| Plain channels | <= 8 um | | 7.992 um | targets |
+| SLVT share | <= 35% | 23.4% | 20.1% | targets |
+| Static IR drop | 0.8% tile, 1.2% top | 0.22% | 1.11% (7.75 mV), with 79.1 mW in the tiles | tile run; top run |
+| Bit-slice registers at final route | within 1 um | 0 um (301 registers) | | targets |
+| Port-register skew | <= 30 ps | 6.6 ps | 22.5 ps (top run: 22.0 ps) | targets; top run |
+| Top registers against tile clock arrival | within 30 ps | | 12.6 ps | targets |
+| Router and DRC violations | 0 | 0, 0 | 0, 0 | tile run; top run |
+| Placed instances | about 325,000 | 10,937 a tile | 264,190 in all | targets |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 28 of 30, 20 of 20 | tile run; top run |
+| Coverage | 90% lines and branches | 98.6%, 99.3% | 98.98%, 99.38% | tile run; top run |
+| Die area (goal from RTL freeze) | 1,961.9 um2 tile, 56,045.6 um2 top | 1,961.9 um2 | 56,045.5 um2 | tile run; top run |
 
 ## Layout of the repository
 
@@ -111,12 +143,12 @@ The test command, which CI runs on a clean clone, is:
 
     make ci
 
-On a clean clone of commit `dba5233` it passed in 2,070 s. It runs the
-sign-off command on the sources (lock, design, bench and mutants), the flow of both levels at full size (the tile to routed GDS, the top
-through its clock tree), the
-equivalence check of the last netlist of each level against the RTL, the
-early sign-off on each level's placed DEF, the floorplan and scan checks, and
-the four-state reset check. `make` builds every result from the committed
+On a clean clone of commit `4b1ea7e` it passed in 2,789 s (46 minutes). It runs the sign-off command on the sources (lock, design, bench,
+coverage and mutants), the flow of both levels at full size to routed GDS,
+the equivalence check of the last netlist of each level against the RTL,
+the early sign-off on each level's placed DEF, the floorplan and scan
+checks, the four-state reset check and a gate on the flow's reports against
+`signoff/pending`. `make` builds every result from the committed
 files, `make signoff` runs the whole sign-off at every level, and `make model`
 runs the protocol models (outside CI).
 
