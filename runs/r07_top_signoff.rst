@@ -54,9 +54,10 @@ The third whole run, with the tile's report in place (SIGNOFF PASS on the
 same GDS and RTL), passed 29 checks, levels included, and failed record:
 its power of 127.9 mW, now with 79.1 mW for the sixteen tiles, is not
 within 2% of the 48.8 mW that the second run had recorded. Every other
-figure agreed. A fourth whole run, with --record, writes the corrected
-figures. The main figures of the third run are given in the following
-table.
+figure agreed. A fourth whole run, with --record, wrote the corrected
+figures and ended in SIGNOFF PASS, with 29 checks passed and record not
+compared. Its figures equal the third run's, which are given in the
+following table.
 
 =============================  ===================  ==================
 Figure                         Value                Limit

@@ -25,7 +25,7 @@ smelt_fpu,exceptions,2
 smelt_fpu,gflops,33.6134
 smelt_fpu,hold_slack_ns,0.007835
 smelt_fpu,period_ns,0.952
-smelt_fpu,power_mw,48.8205
+smelt_fpu,power_mw,127.891
 smelt_fpu,setup_slack_ns,0.042029
 smelt_fpu,synth_cells,28960
 smelt_fpu,timed_endpoints,35208

@@ -20,12 +20,10 @@ image-tile`), and the placed top is
 
 ## Status
 
-The design is **not signed off** yet. The tile is: its whole sign-off run
-ended in SIGNOFF PASS. The top's last whole run (the third, `runs/r07`)
-passed 29 checks and failed one, record, because the power recorded by the
-second run had left out the tiles (48.8 mW against 127.9 mW). A fourth
-whole run with `--record` writes the corrected figures and is not part of
-this README.
+Both levels are **signed off**: the whole sign-off run of `fpu_tile` and
+then that of `smelt_fpu` each ended in SIGNOFF PASS (`runs/r07`, figures in
+`runs/signoff.csv`). The top's fourth whole run passed all 29 checks that
+apply, levels and the die-area goal among them.
 
 Both levels are routed to GDS with zero router violations and no DRC
 violation, and the whole sign-off run of each level is recorded in
@@ -49,9 +47,9 @@ Closed:
   (27 checks).
 - Top: 8 um channels, power grid to M9, 32 scan chains with lockup latches,
   placement, clock tree, global and detailed route, a routed timing ECO,
-  fill and GDS. Whole sign-off run: 29 checks passed, among them timing,
-  electrical, drop, DRC, LVS, equivalence, gate-level simulation, levels and
-  the die-area goal; record failed as above.
+  fill and GDS. Whole sign-off run: SIGNOFF PASS (29 checks, among them
+  timing, electrical, drop, DRC, LVS, equivalence, gate-level simulation,
+  levels and the die-area goal).
 - Flat timing of the top with all sixteen tiles' netlists and parasitics,
   functional and shift mode at SS and FF: setup +7.1 ps, hold +7.9 ps.
 - Project checks: floorplan and scan targets, four-state reset check at both
@@ -62,9 +60,6 @@ Closed:
   top's Liberty at SS and FF, written one corner a session.
 
 Open:
-- The top's figures in `runs/signoff.csv` are the second run's, whose power
-  (48.8 mW) left out the tiles, so the record check fails until a whole run
-  with `--record` writes them again.
 - The top's static drop of 1.11% leaves 0.09% of its 1.2% share, so its
   grid has no straps to spare.
 - Placed instances are 264,190 against about 325,000: each tile came out at
@@ -92,7 +87,7 @@ Open:
 ## Targets against measured results
 
 The targets are those of the specification. "Tile run" is the whole sign-off
-run of `fpu_tile` at commit `fc89886`, "top run" the third whole sign-off
+run of `fpu_tile` at commit `fc89886`, "top run" the fourth whole sign-off
 run of `smelt_fpu`, on the layout of `15421fb` and the bench of `fc89886`
 (`runs/r07_top_signoff.rst`), "flow" the top's own final report at `15421fb`,
 which a clean-clone CI run reproduced exactly, "flat" the project's flat
