@@ -137,7 +137,7 @@ TILE_VIEW_STAGE ?= 10_final
 # $(call tile_views,CORNER,LIBRARY_CORNER)
 tile_views = VIEW_STAGE=$(TILE_VIEW_STAGE) $(call tile_layout,abstract,views_$(1),$(2))
 
-INPUTS_fpu_tile_views_ss := $(TILE)/$(TILE_VIEW_STAGE).odb $(TILE_FLOW)/abstract.tcl $(TILE_SHARE)
+INPUTS_fpu_tile_views_ss := $(TILE)/$(TILE_VIEW_STAGE).odb $(TILE_FLOW)/abstract.tcl flow/views_sdc.tcl $(TILE_SHARE)
 INPUTS_fpu_tile_views_tt := $(INPUTS_fpu_tile_views_ss)
 INPUTS_fpu_tile_views_ff := $(INPUTS_fpu_tile_views_ss)
 
@@ -282,10 +282,10 @@ block_views = VIEW_DESIGN=smelt_fpu VIEW_DB=$(TOP_FINAL).odb VIEW_CORNER=$(1) VI
               || { tail -5 $(TOP)/logs/handoff_views_$(1).log; exit 1; }
 
 $(TOP)/views/smelt_fpu.lef $(TOP)/views/smelt_fpu.v $(TOP)/views/smelt_fpu_ss.lib $(TOP)/views/smelt_fpu_ss.spef &: \
-        $(TOP)/$(TOP_LAST_STAGE).odb $(TILE)/fpu_tile_ss.lib scripts/block_views.tcl $(TOP_SDC)
+        $(TOP)/$(TOP_LAST_STAGE).odb $(TILE)/fpu_tile_ss.lib scripts/block_views.tcl flow/views_sdc.tcl $(TOP_SDC)
 	@$(call block_views,ss,SS)
 
-$(TOP)/views/smelt_fpu_ff.lib: $(TOP)/$(TOP_LAST_STAGE).odb $(TILE)/fpu_tile_ff.lib scripts/block_views.tcl $(TOP_SDC)
+$(TOP)/views/smelt_fpu_ff.lib: $(TOP)/$(TOP_LAST_STAGE).odb $(TILE)/fpu_tile_ff.lib scripts/block_views.tcl flow/views_sdc.tcl $(TOP_SDC)
 	@$(call block_views,ff,FF)
 
 # Each view is taken from the build under its hand-off name. A view that
