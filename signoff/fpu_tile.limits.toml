@@ -27,3 +27,9 @@ name           = "core_clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Die outline, fixed at RTL freeze: the measured tile at 72% utilization in a
+# 1:2 outline (31.32 x 62.64 um).
+[[goal]]
+figure = "die_area_um2"
+max    = 1961.9

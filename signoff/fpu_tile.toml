@@ -76,12 +76,3 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched into two chains after placement"
-
-# ----------------------------------------------------------------------------
-# Goals
-# ----------------------------------------------------------------------------
-# Tile outline fixed at RTL freeze: 31.32 x 62.64 um, from 72% utilization
-# of the synthesized cells at 1:2.
-[[goal]]
-figure = "die_area_um2"
-max    = 1961.9

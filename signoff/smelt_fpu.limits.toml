@@ -79,3 +79,9 @@ max    = 14
 [[goal]]
 figure = "bench_ack_offset_cycles"
 max    = 4
+
+# Die outline, fixed at RTL freeze: the tile's outline at 72% utilization,
+# eight tiles a row with 8 um channels, and a 2:1 outline (334.80 x 167.40 um).
+[[goal]]
+figure = "die_area_um2"
+max    = 56045.6

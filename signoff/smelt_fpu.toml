@@ -43,12 +43,3 @@ reason = "scan flops are swapped in and stitched after placement. Each chain joi
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches at each junction between a tile chain and the top's flops hold scan data for half a cycle against the skew between the levels"
-
-# ----------------------------------------------------------------------------
-# Goals
-# ----------------------------------------------------------------------------
-# Die outline fixed at RTL freeze: 334.80 x 167.40 um, from the tile's
-# outline at 72% utilization, 8 um channels and a 2:1 outline.
-[[goal]]
-figure = "die_area_um2"
-max    = 56045.6
