@@ -66,7 +66,7 @@ endef
 TILE       := build/fpu_tile
 TILE_FLOW  := flow/tile
 TILE_SDC   := constraints/fpu_tile.func.sdc
-TILE_SHARE := $(TILE_FLOW)/settings.tcl $(TILE_FLOW)/load.tcl $(TILE_SDC)
+TILE_SHARE := $(TILE_FLOW)/settings.tcl $(TILE_FLOW)/load.tcl flow/stage.tcl $(TILE_SDC)
 
 # $(call tile_layout,SCRIPT,LOG[,CORNERS])
 tile_layout = BUILD_DIR=$(TILE) TILE_SDC=$(TILE_SDC) CORNERS="$(or $(3),SS)" \

@@ -15,7 +15,7 @@ TILE_GDS ?= $(TILE)/10_final.gds
 # The fast view lies beside the slow one.
 TILE_LIB_FF := $(TILE_LIB:_ss.lib=_ff.lib)
 
-TOP_SHARE := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/load.tcl $(TOP_SDC) $(TILE_LIB)
+TOP_SHARE := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/load.tcl flow/stage.tcl $(TOP_SDC) $(TILE_LIB)
 
 # Hold is repaired at FF from the clock tree on.
 TOP_CORNERS := SS FF
