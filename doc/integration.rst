@@ -5,120 +5,466 @@ Smelt-FPU Integration Notes
 1 Design
 ========
 
-Smelt-FPU is a hard macro of 334.80 x 167.40 um that serves the 32 cores of
-one cluster as a shared FP32 pool, and the accelerator places it once in each
-of its 32 clusters. It is synchronous to one clock, core_clk, at 952 ps, and
-has no memory macros and no asynchronous input. The ports and their rules are
-specified in the Smelt-FPU Interface, and the design in the Smelt-FPU
-Specification.
+Smelt-FPU is the shared FP32 pool of one 32-core cluster, delivered as a hard
+macro of 334.80 x 167.40 um in ASAP7. Each cluster places one copy, and the
+die holds 32. The macro is synchronous to one clock, core_clk, closed at 952 ps
+at SS (0.63 V, 100 C), and has no memory macros and no asynchronous input. It
+is built with TILES_PER_GROUP at 4, which gives 16 FMAs a cycle. The ports and
+their cycle rules are those of the Smelt-FPU Interface, and the design is
+described in the Smelt-FPU Specification.
 
-2 Hand-off Views
-================
+This datasheet describes the build signed off on the layout of commit
+15421fb. Every figure names the run that made it, and the runs are listed in
+section 12. The figures will be refreshed from each new layout.
 
-The Makefile builds the views that the cluster integrator receives from one
-routed database. They are listed in the following table.
+2 Placement
+===========
 
-============ =============================================================
-View         Content
-============ =============================================================
-GDS          full layout of smelt_fpu with the sixteen tiles merged
-LEF          abstract with pins, obstructions and the M9 supply pins
-Netlist      Verilog of smelt_fpu and fpu_tile, with scan inserted
-Liberty SS   timing model at SS, 0.63 V, 100 C
-Liberty FF   timing model at FF, for hold
-SPEF         parasitics of the top and of each tile
-SDC          the block's constraints for func and shift
-============ =============================================================
+2.1 Outline and Orientation
+---------------------------
 
-The Liberty models are characterized from the signed-off database, with the
-port budgets of section 5 as their context. The README states whether the
-views come from a database that passed sign-off.
+The macro is a rectangle of 334.80 x 167.40 um. Cores 0 to 15 have their pins
+on the north edge and cores 16 to 31 on the south edge, each edge from west to
+east, and clock, reset and scan enter on the west edge. The east edge has no
+pins.
+
+The macro can be placed in R0 or MX. Both keep every core pin on a routing
+track of the cluster, provided that the cluster's tracks follow the kit's
+offsets and the origin lies on a multiple of 0.192 um in x and y, the common
+pitch of the M4 to M7 tracks. MY and R180 can't, because no origin then puts
+both layers of the long edges on track. Either the M5 pins fall half a pitch
+off their tracks or the M7 pins a quarter. Rotations by 90 degrees would turn
+the M5, M7 and M9 pins across their layers' direction and are not allowed.
+Mirroring changes no timing, since the wires are the same.
+
+The orientations and what each does to the core order are given in the
+following table (measurement L1).
+
+=========== ======== ==================== ==================== ========= ==================================
+Orientation Allowed  North edge, W to E   South edge, W to E   Service   Signal pins off track
+=========== ======== ==================== ==================== ========= ==================================
+R0          yes      cores 0 to 15        cores 16 to 31       west      none
+MX          yes      cores 16 to 31       cores 0 to 15        west      33 M6 pins on the west edge, 8 nm
+MY          no       cores 15 to 0        cores 31 to 16       east      2,496 M7 pins (or all 2,528 M5)
+R180        no       cores 31 to 16       cores 15 to 0        east      2,496 M7 pins and 33 M6 pins
+=========== ======== ==================== ==================== ========= ==================================
+
+In MX each core keeps its span and its bit order from west to east, and only
+the edge changes. In MX the west pins on M6 (core_rst_n and scan_in) sit 8 nm
+off their tracks for any origin that keeps the M4 pins on theirs. The router
+reaches those 33 pins with a jog.
+
+2.2 Keep-outs and Halo
+----------------------
+
+The LEF obstructs M1 to M9 and the LVT, RVT and SLVT implant layers over the
+whole outline. No cluster net or supply strap may cross the macro on those
+layers, and the only shapes that the cluster may touch inside the outline are
+the pins. The cut layers and the Pad layer above M9 are not obstructed.
+
+The rules that the cluster must keep around the macro are given in the
+following table.
+
+=============================== ==========================================================
+Rule                            Value
+=============================== ==========================================================
+Placement halo, every side      0.54 um (two rows, ten sites)
+Routing over the macro          none on M1 to M9
+Cluster straps on M5 and M7     none in front of the core pins, x = 12.636 to 334.476 um
+                                in R0 and MX
+Cluster straps on M4 and M6     none in front of the west pins, y = 65.90 to 101.55 um
+Origin                          multiple of 0.192 um in x and y
+=============================== ==========================================================
+
+The halo is the margin that the macro keeps between its own outline and its
+rows, and the halo that the top keeps around each tile in the same kit. It
+leaves the cluster room for the tap and end cells of the rows that the macro
+cuts.
 
 3 Pins and Layers
 =================
 
-The pin sides and layers are given in the following table. The pin positions
-themselves are those of the LEF.
+3.1 Signal Pins
+---------------
 
-=============================== ========= ============= =========================================
-Pins                            Edge      Layers        Order
-=============================== ========= ============= =========================================
-req_*, res_* of cores 0 to 15   north     M5, M7        core 0 at the west end, 20.16 um a core,
-                                                        bits in order inside a core's span
-req_*, res_* of cores 16 to 31  south     M5, M7        core 16 at the west end, as on the north
-core_clk, core_rst_n            west      M6            near the middle of the edge, at the spine
-scan_en, scan_in, scan_out      west      M6            along the edge
-VDD, VSS                        top face  M9            straps across the whole macro
-=============================== ========= ============= =========================================
+Each core has 157 signal pins (112 in, 45 out) in a span of 20.155 um. Core c
+of the north edge and core c + 16 of the south edge share the span that starts
+at x = 12.312 + 20.155c um (R0). Inside a span the pins follow the order
+req_valid, req_opcode, req_rm, req_operand_a, req_operand_b, req_operand_c,
+req_tile, req_tag, req_accept, req_nack, res_valid, res_data, res_flags and
+res_tag, each from bit 0. No core's bus crosses another's. Neighbouring
+pins lie 0.125 um apart on alternate layers.
 
-Each core's 157 signal pins sit inside its own span, so a core's bus to the
-macro needs no crossing of another core's bus. The macro uses every layer from
-M1 to M9, and the LEF obstructs them all outside the pins, so no cluster net
-may be routed over the macro.
+The pin groups are given in the following table (measurement L1, on the
+hand-off LEF).
 
-4 Clock, Reset and Scan
-=======================
+================================ ====== ======= ============== ===================== =====================================
+Pins                             Edge   Layer   Count          Size (um)             Spacing on one layer, or place
+================================ ====== ======= ============== ===================== =====================================
+req_*, res_* of cores 0 to 15    north  M5      1,264          0.024 x 0.240         0.240 or 0.288 um (5 or 6 tracks)
+                                        M7      1,248          0.032 x 0.240         0.256 or 0.192 um (4 or 3 tracks)
+req_*, res_* of cores 16 to 31   south  M5, M7  as north       as north              as north
+core_clk, scan_en                west   M4      2              0.240 x 0.024         y = 83.724 and 83.196 um
+core_rst_n                       west   M6      1              0.240 x 0.032         y = 84.240 um
+scan_in[31:0]                    west   M6      32             0.240 x 0.032         about 1.08 um
+scan_out[31:0]                   west   M4      32             0.240 x 0.024         about 1.08 um
+================================ ====== ======= ============== ===================== =====================================
 
-core_clk comes from the cluster tree to the west edge. The macro's own tree
-and the tiles' trees are built inside, and the Liberty model gives the
-insertion delay from the core_clk pin, which the cluster tree balances against
-its cores' registers.
+The scan pins of chains 0 to 15 lie north of the spine (y = 84.80 to
+101.54 um), those of chains 16 to 31 south of it (y = 65.90 to 82.66 um), and
+each chain's scan_in and scan_out are neighbours. All signal pins are 0.24 um
+long and reach the outline.
 
-core_rst_n is synchronous and active low. It must stay low for at least two
-cycles, and it takes effect four cycles after it is sampled. A reset drops
-every op in flight, so the cores must be reset with the macro or must discard
-their outstanding requests when it is reset. The exact cycles are in the
-Smelt-FPU Interface, section 10.
+3.2 Supply Pins
+---------------
 
-Scan uses 32 chains on scan_in and scan_out with scan_en, shifted at up to
-100 MHz in the shift mode (10 ns). The chains are built of inverting scan
-flops, and the chain order and inversion are those of the scan report
-delivered with the netlist.
+VDD and VSS are the macro's M9 straps, given in the following table (flow
+report 4_pdn and measurement L1).
 
-5 Port Timing Budgets
-=====================
+======= ====== ====== ========== ========= ======================== ====================
+Net     Layer  Count  Width      Pitch     x of centres in R0 (um)  y (um)
+======= ====== ====== ========== ========= ======================== ====================
+VDD     M9     31     1.600 um   10.80 um  8.64 + 10.8k             0.531 to 166.869
+VSS     M9     31     1.600 um   10.80 um  3.24 + 10.8k             0.531 to 166.869
+======= ====== ====== ========== ========= ======================== ====================
 
-The macro is closed with the port budgets given in the following table, at SS
-with a 952 ps period. The cluster must meet the complementary share on its
-side.
+The cluster's grid must contact every strap along its length, from the layer
+above through V9, because M9 is obstructed around the straps and between
+their ends and the outline. The drop figures of section 6 assume ideal supply
+over the full length of all 31 straps of each net.
 
-===================== ============================ ===============================
-Ports                 Budget given to the cluster  Kept inside the macro
-===================== ============================ ===============================
-req_*                 input delay 430 ps           522 ps, pin to port register
-req_accept, req_nack  output delay 520 ps          432 ps, register to pin
-res_*                 output delay 380 ps          572 ps, register to pin
-core_rst_n, scan_*    input delay 430 ps           522 ps
-===================== ============================ ===============================
+4 Clock
+=======
 
-Each port is driven in the constraints by a BUFx2_ASAP7_75t_R and loaded with
-5 fF. The cluster's share includes its launch or capture register, its wire to
-the pin and its clock skew against the macro's pin registers, whose clock
-arrivals lie within 30 ps of their mean. In shift mode every port has 4.0 ns
-of input or output delay. Hold is met at FF with the same budgets and 8 ps of
-hold uncertainty.
+4.1 Insertion Delay
+-------------------
+
+core_clk enters on the west edge at the spine and drives the top's own tree,
+whose leaves include each tile's clock pin. The cluster's tree should treat
+the core_clk pin as one sink with the insertion delay of the Liberty model
+and balance its cores' registers to the macro's.
+
+The clock arrivals from the core_clk pin are given in the following table, in
+ps. Register arrivals are midway between the early and late arrival, the
+measure of the budget reference (measurement T1).
+
+=============================================== ========================= ========================= ==========
+Figure                                          SS                        FF                        Source
+=============================================== ========================= ========================= ==========
+Liberty min_clock_tree_path, rise, 20 ps slew   325.2                     192.6                     views
+Liberty max_clock_tree_path, rise, 20 ps slew   376.3                     224.4                     views
+Top registers (7,098), min / mean / max         340.2 / 359.1 / 381.4     199.4 / 210.1 / 219.4     T1
+Port registers (5,122), min / mean / max        343.1 / 358.9 / 381.4     201.2 / 210.2 / 219.0     T1
+Tile internal registers (16 tiles), min / max   363.6 / 379.8             215.2 / 227.8             T1
+Mean port-register arrival, sign-off extraction 367.3                     216.2                     r07
+Port registers, largest distance from the mean  22.0                      11.6                      r07
+=============================================== ========================= ========================= ==========
+
+The Liberty tables run over input slews of 0 to 319 ps and are the figures to
+use in the cluster's tree. The sign-off command extracts its own parasitics
+and finds the mean 8.3 ps later at SS and 6.1 ps later at FF than the flow's
+extraction of the same layout.
+
+4.2 Reference of the Port Budgets
+---------------------------------
+
+Every input and output delay of the macro's constraints is taken against the
+clock arrival at one register, the one nearest the mean arrival of the top's
+registers at every corner (macros and clock gates excluded). Of those 7,098
+registers 5,122 are port registers, and the two means differ by less than
+0.2 ps. For the layout of 15421fb that register is
+``g_core[1].u_port.payload[11]``, clocked 359.1 ps after the core_clk pin at
+SS and 210.0 ps at FF (measurement T1). Section 5 calls this arrival the reference.
+
+5 Port Timing
+=============
+
+5.1 Budgets
+-----------
+
+The port budgets are those of the Smelt-FPU Specification, section 11.1, at
+SS with 952 ps, 30 ps of setup uncertainty and 5% derates, with every input
+driven by a BUFx2_ASAP7_75t_R and every output loaded with 5 fF. They are given
+in the following table with the slack that the macro keeps inside
+(measurement T1).
+
+==================== ================ =================== ==================== =============== ===============
+Ports                Delay, max       Cluster's share     Kept in the macro    Slack, SS setup Slack, FF hold
+==================== ================ =================== ==================== =============== ===============
+req_*                input 430 ps     430 ps to the pin   522 ps to register   +81.0 ps        +9.4 ps
+req_accept, req_nack output 520 ps    520 ps from the pin 432 ps from register +132.0 ps       +47.2 ps
+res_*                output 380 ps    380 ps from the pin 572 ps from register +242.1 ps       +43.4 ps
+core_rst_n           input 430 ps     430 ps to the pin   522 ps to register   +273.0 ps       +21.0 ps
+scan_in              input 430 ps     430 ps to the pin   522 ps to register   +120.6 ps       +18.0 ps
+scan_out             output 380 ps    none, held low      572 ps               no path         no path
+==================== ================ =================== ==================== =============== ===============
+
+The sign-off command, on its own extraction, gives +181.4 ps of output setup
+at SS (``req_accept[1]``) and +49.7 ps of output hold at FF
+(``res_data[802]``) for the whole macro (run r07).
+
+For the cluster the budgets mean the following, with its cores' registers
+clocked at the reference:
+
+- A request must leave the core's register and reach the macro's pin within
+  430 ps, clock-to-Q, logic and wire included.
+- The core has 520 ps from a decision pin to its capturing register, setup
+  included, and 380 ps from a result pin.
+- The macro's setup uncertainty and derates are taken inside its own share.
+
+Any skew between a core's register and the reference comes off the core's
+share.
+
+In shift mode (10 ns) every port has 4.0 ns of input or output delay against
+the same reference. The Liberty models give the macro's own setup, hold and
+output arcs at the core_clk pin, and the cluster's timing should use them
+rather than the budgets.
+
+5.2 Hold
+--------
+
+Every port also has a minimum input or output delay of 0 against the
+reference, and hold is closed at FF with 8 ps of hold uncertainty. An input
+may therefore change as early as the reference arrival and no earlier. The
+request inputs keep only 9.4 ps of hold slack at FF (measurement T1). A
+core register clocked ahead of the reference by more than that slack plus its
+own clock-to-Q and wire delay breaks hold inside the macro, and the core must
+then add delay on its request wires. An output changes no earlier than the
+reference plus 8 ps and the output hold slack, at least 43.4 ps at FF. A core
+can clock its capturing register that much after the reference, plus its wire
+delay and less its hold time.
 
 6 Power
 =======
 
-VDD and VSS enter on the M9 straps, which the cluster's grid must contact
-along their length. The macro's static drop is at most 2% per rail (12.6 mV at
-0.63 V), measured from its M9 pins, and is shared as 1.2% in the top and 0.8%
-in the tiles. The drop of the cluster's grid up to those pins comes on top of
-that and is the cluster's to budget.
+6.1 Static Drop
+---------------
 
-7 Core Obligations
-==================
+The specification's static limit of 2% per rail is shared between the levels
+as 0.8% in each tile and 1.2% in the top. Each level's drop is measured with
+ideal supplies on the level's own pins (the tile's M5 straps and the top's M9
+straps), with the workload's power at TT, and expressed against 0.7 V.
 
-Each core attached to the macro must replay every NACKed request until it is
-accepted, keep its tags unique while in flight, resolve DYN before issue and
-take every result in the cycle in which it is shown. Only core 0 can send
-configuration packets. The rules are those of the Smelt-FPU Interface,
-section 14.
+The shares and the measured drops are given in the following table.
 
-8 Build Options
-===============
+================== ======== ===================== ===================== ==============================
+Level              Share    VDD, measured         VSS, measured         Source
+================== ======== ===================== ===================== ==============================
+fpu_tile           0.8%     0.220% (1.54 mV)      0.184% (1.29 mV)      tile run
+smelt_fpu          1.2%     1.107% (7.75 mV)      1.074% (7.52 mV)      r07
+Both levels        2.0%     1.327% (9.29 mV)      1.258% (8.81 mV)      sum of the two rows
+Left unused        none     0.673%                0.742%                2.0% less the sum
+================== ======== ===================== ===================== ==============================
 
-The macro is built at one value of TILES_PER_GROUP, given in the README. At 2
-or 3 tiles a group, req_tile is taken modulo that value, so the cores can keep
-using all four codes, and the peak throughput falls in proportion.
+The specification also gives the shares in mV at 0.63 V. Because the drop
+is computed at 0.7 V with TT power, the percentages are the figures to
+compare. The worst points lie in different places (VDD at tile 1, VSS at
+tile 9), and the sum is an upper bound.
+
+The specification gives the whole 2% to the two levels and leaves the
+cluster's grid no share of it. The drop of the cluster's grid up to the M9
+pins comes on top. The unused 0.67% on VDD is not reserved for the cluster,
+because a later layout may take it up to the shares. The top has 0.09% of its
+own share left, and its grid has no straps to spare.
+
+6.2 Workload Power
+------------------
+
+The power of one macro under the testbench's workload run (test=workload,
+2,632.28 ns at 952 ps) is given in the following table (run r07, at TT). The
+activity comes from a simulation without cell delays and leaves out glitch
+power. Each tile counts with the 4.942 mW of its own workload run, not with
+its activity in the top's run.
+
+=================================== ============ ===================
+Figure                              Value        Source
+=================================== ============ ===================
+Total                               127.9 mW     r07
+Sixteen tiles                       79.1 mW      r07, tile run
+Top's own cells                     48.8 mW      r07
+Top's cells, internal               24.3 mW      r07
+Top's cells, switching              24.3 mW      r07
+Top's cells, leakage                0.24 mW      r07
+Top's cells, clock tree             4.7 mW       r07
+Top's cells, registers              12.3 mW      r07
+Top's cells, combinational          31.8 mW      r07
+Energy over the workload run        336.6 nJ     r07
+32 macros on the die                4.09 W       32 x 127.9 mW
+=================================== ============ ===================
+
+Power at SS and FF has not been computed.
+
+7 Reset
+=======
+
+core_rst_n is synchronous and active low, with no asynchronous path. It is
+registered at the west edge and pipelined with one depth everywhere, and the
+internal reset starts and ends in the same cycle across the macro. If
+core_rst_n is low at edges e to e+n-1, the internal reset is high in cycles
+e+3 to e+n+2.
+
+The reset figures are given in the following table. They are those of the
+Smelt-FPU Interface, section 10, and the testbench's reset run checks them
+(run r07, in RTL and on the final netlist).
+
+=============================== =========================================================
+Figure                          Value
+=============================== =========================================================
+Polarity and timing             active low, synchronous to core_clk
+Minimum low time                2 cycles, shorter pulses are outside the specification
+Reset pipeline depth R          4 (registers cleared at edges e+4 to e+n+3)
+Requests during reset           presented in cycles e+2 to e+n+1, NACKed, never accepted,
+                                not counted
+Ops in flight                   dropped, if the result has not been shown by cycle e+3
+res_valid                       low from cycle e+3 until the first new result
+First full operation            a request presented in cycle e+n+2
+=============================== =========================================================
+
+The decision registers have no reset, and the decision offset of two cycles
+holds through a reset. Each core must be reset with the macro or must discard
+its requests in flight when the macro is reset.
+
+8 Scan
+======
+
+The macro has 32 scan chains of inverting mux-D scan flops, shifted with
+scan_en high at up to 100 MHz (10 ns, shift mode). Chain 2t+k runs from
+scan_in[2t+k] through 109 to 112 top flops, a lockup latch, chain k of
+tile t (514 flops), a second lockup latch and 110 to 113 more top flops, and
+then through an AND gate with scan_en to scan_out[2t+k]. The latches are open while
+the clock is low and hold the data across the skew between the levels. A
+chain's output is inverted when its length is odd.
+
+The chains are given in the following table (the scan trace and scan shift
+simulation, layout of 15421fb).
+
+======================= ================ ========= ========== ===========
+Chains                  Flops a chain    Latches   Inverted   Source
+======================= ================ ========= ========== ===========
+0 to 6, 8 to 14         738              2         no         scan
+7 and 15                739              2         yes        scan
+16, 18, ... 30          733              2         yes        scan
+17, 19, ... 31          734              2         no         scan
+All 32                  23,546 flops     64        10 chains  scan
+======================= ================ ========= ========== ===========
+
+A full load takes 739 shift cycles, 7.39 us at 100 MHz. In functional mode
+(scan_en low) the AND gates hold every scan_out low, which the testbench
+checks in every run (run r07, RTL and final netlist). scan_en also forces
+every clock gate open. The function is not defined while scan_en is high, and
+a reset must follow a scan load before functional use.
+
+The shift mode was signed off with +4,666 ps of setup slack at SS and +7.8 ps
+of hold slack at FF (run r07), and the project's flat timing with every
+tile's netlist and parasitics passed shift mode at SS and FF.
+
+9 Configuration and Fence
+=========================
+
+Only core 0 can configure the macro. A request from core 0 with opcode 28 or
+29 is handled by the configuration unit in the top and never reaches a tile.
+The same opcodes from cores 1 to 31 are undefined operations.
+
+The packets are given in the following table (Smelt-FPU Interface, section 8).
+
+=========== ====== ============================================== =====================================
+Packet      Code   Operand a                                      Response on core 0's result port
+=========== ====== ============================================== =====================================
+CFG_FENCE   28     [15:0] new fence mask, bit n for tile n         status word {fenced, fence_mask}
+CFG_READ    29     [5:4] select, [3:0] tile n                      accept count (0), NACK count (1),
+                                                                   status word (2) or zero (3)
+=========== ====== ============================================== =====================================
+
+The unit holds one packet at a time. A packet that finds it busy, or that
+arrives during reset, is NACKed and replayed like any request. The response
+comes in cycle 9 when uncontended and in cycle 13 at the latest, with the
+packet's tag and zero flags.
+
+Setting bit n of the fence mask stops tile n. Requests to tile n presented
+up to cycle 2 of the packet are arbitrated normally, and those presented from
+cycle 3 on are NACKed. The tile drains its pipeline, divider and queue, and
+every op already accepted completes and returns its result. The tile then
+closes its root clock gate and raises fenced, which the status word shows. A
+fence never drops an op. Clearing the bit releases the tile, and a request
+presented in cycle 6 of that packet can be accepted. While any fence bit is
+set, core 0 must keep one tag and one retry slot free for a configuration
+packet. Otherwise it can fill them with replays to the fenced tile and have no
+way to clear the fence. The sequence is
+given cycle by cycle in the Smelt-FPU Interface, section 9, and the
+testbench's config and fence runs check it (run r07).
+
+10 Core Obligations
+===================
+
+Each core attached to the macro must replay every NACKed request with the same
+fields until it is accepted, keep its tags unique while in flight, resolve
+the DYN rounding mode before issue, take every result in the cycle in which it
+is shown and discard its requests in flight at a reset. The rules are those
+of the Smelt-FPU Interface, section 14.
+
+11 Hand-off Views
+=================
+
+``make handoff`` builds every view that is missing or out of date from the
+committed sources, copies the views into ``build/handoff`` under the names
+below and fails, listing the view, when one could not be made. The timing
+models are written one corner a session from the routed database. The views
+are given in the following table.
+
+======================== ============================================================
+File                     Content
+======================== ============================================================
+smelt_fpu.gds            full layout, the sixteen tiles merged
+smelt_fpu.lef            abstract with pins, obstructions and the M9 supply pins
+smelt_fpu.v              netlist of the top, scan inserted, without fill and taps
+fpu_tile.v               netlist of the tile
+smelt_fpu_ss.lib         timing model at SS, 0.63 V, 100 C
+smelt_fpu_ff.lib         timing model at FF, 0.77 V, 0 C
+smelt_fpu.spef           parasitics of the top
+fpu_tile.spef            parasitics of the tile
+smelt_fpu.func.sdc       the macro's functional constraints
+smelt_fpu.shift.sdc      the macro's shift constraints
+======================== ============================================================
+
+The timing models come from the functional constraints with the driving
+cells left out and scan_en left free, and they hold arcs into scan_in and out
+of scan_out. The parasitics are extracted with the kit's one set of RC rules,
+which serves every corner. There is no TT timing model. The SDC files find
+the reference of section 4.2 with the sign-off command's SDC helper, which
+they source from where that command is installed. A flow without it must name
+the reference register in their place.
+
+12 Sources of the Figures
+=========================
+
+The runs behind the figures are given in the following table. All are on the
+layout of commit 15421fb with the bench of commit fc89886. The tile run is
+that of commit fc89886, on the tile layout that the top holds.
+
+========== ======================================================================
+Run        What it is
+========== ======================================================================
+r07        the top's fourth whole sign-off run, SIGNOFF PASS (run record r07)
+tile run   the tile's whole sign-off run, SIGNOFF PASS
+flow       the top flow's own stage reports (floorplan, pins, power grid)
+views      the hand-off views of ``make handoff``
+scan       the project's scan trace of the final top and its scan shift
+           simulation of all 32 chains
+T1         timing of the final database for this document, described below
+L1         measurement of the hand-off LEF for this document, described below
+========== ======================================================================
+
+T1 and L1 were measured with throwaway commands, not with a committed script.
+For T1 the router was started as the Makefile starts a layout script, at four
+threads, with the Makefile's SS and FF libraries and the tile's SS and FF
+views in two corners. It read the final database ``10_final.odb``, the
+functional SDC with the clock tree taken as built, and the SPEF of the final
+stage. The arrival of each register is the midpoint of its early and late
+clock arrival, port registers are those of the flow's clock report, and a
+tile's internal arrival adds the rising max_clock_tree_path of the tile's view
+at the slew of its clock pin. The reference register is the one that the SDC
+helper chose in that session. Port slacks are the worst of ``report_checks``
+from or to each port group. For L1 the LEF was parsed in Python for the layer,
+size and centre of every pin, and for each orientation the number of M4 to M7
+pins off the kit's tracks was counted at every origin offset from 0 to 191 nm
+in x and y, keeping the best.
