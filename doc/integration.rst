@@ -430,7 +430,7 @@ The timing models come from the functional constraints with the driving
 cells left out and scan_en left free, and they hold arcs into scan_in and out
 of scan_out. The parasitics are extracted with the kit's one set of RC rules,
 which serves every corner. There is no TT timing model. The SDC files find
-the reference of section 4.2 with the sign-off command's SDC helper, which
+the reference of section 4.2 with the sign-off command's SDC procedures, which
 they source from where that command is installed. A flow without it must name
 the reference register in their place.
 
@@ -463,7 +463,7 @@ stage. The arrival of each register is the midpoint of its early and late
 clock arrival, port registers are those of the flow's clock report, and a
 tile's internal arrival adds the rising max_clock_tree_path of the tile's view
 at the slew of its clock pin. The reference register is the one that the SDC
-helper chose in that session. Port slacks are the worst of ``report_checks``
+procedures chose in that session. Port slacks are the worst of ``report_checks``
 from or to each port group. For L1 the LEF was parsed in Python for the layer,
 size and centre of every pin, and for each orientation the number of M4 to M7
 pins off the kit's tracks was counted at every origin offset from 0 to 191 nm
