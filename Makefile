@@ -275,40 +275,59 @@ HANDOFF   := build/handoff
 TOP_VIEWS  = $(TOP)/views
 TOP_FINAL  = $(TOP)/$(TOP_LAST_STAGE)
 
+# The top has views at the corners that the tile's Liberty feeds into its
+# flow, and the tile adds its typical view.
+TOP_VIEW_CORNERS  := ss ff
+TILE_VIEW_CORNERS := ss tt ff
+
 # $(call block_views,CORNER,LIBRARY_CORNER)
 block_views = VIEW_DESIGN=smelt_fpu VIEW_DB=$(TOP_FINAL).odb VIEW_CORNER=$(1) VIEW_DIR=$(TOP_VIEWS) \
               VIEW_SDC=$(TOP_SDC) VIEW_CLOCK_TREE=1 VIEW_LIBS="$($(2)_LIBS) $(TILE)/fpu_tile_$(1).lib" \
               $(call layout,scripts/block_views.tcl,$(TOP)/logs/handoff_views_$(1).log) \
               || { tail -5 $(TOP)/logs/handoff_views_$(1).log; exit 1; }
 
+INPUTS_smelt_fpu_views_ss := $(TOP_FINAL).odb $(TILE)/fpu_tile_ss.lib scripts/block_views.tcl flow/views_sdc.tcl $(TOP_SDC)
+INPUTS_smelt_fpu_views_ff := $(TOP_FINAL).odb $(TILE)/fpu_tile_ff.lib scripts/block_views.tcl flow/views_sdc.tcl $(TOP_SDC)
+
 $(TOP)/views/smelt_fpu.lef $(TOP)/views/smelt_fpu.v $(TOP)/views/smelt_fpu_ss.lib $(TOP)/views/smelt_fpu_ss.spef &: \
-        $(TOP)/$(TOP_LAST_STAGE).odb $(TILE)/fpu_tile_ss.lib scripts/block_views.tcl flow/views_sdc.tcl $(TOP_SDC)
+        $(TOP)/views_ss.inputs
 	@$(call block_views,ss,SS)
 
-$(TOP)/views/smelt_fpu_ff.lib: $(TOP)/$(TOP_LAST_STAGE).odb $(TILE)/fpu_tile_ff.lib scripts/block_views.tcl flow/views_sdc.tcl $(TOP_SDC)
+$(TOP)/views/smelt_fpu_ff.lib $(TOP)/views/smelt_fpu_ff.spef &: $(TOP)/views_ff.inputs
 	@$(call block_views,ff,FF)
 
-# Each view is taken from the build under its hand-off name. A view that
-# the flow has not made yet is listed and fails the target.
+# Each view is taken from the build under its hand-off name. The tile's
+# parasitics are those that its views session extracted for that corner.
 HANDOFF_VIEWS = $(TOP_FINAL).gds:smelt_fpu.gds \
                 $(TOP_VIEWS)/smelt_fpu.lef:smelt_fpu.lef \
                 $(TOP_VIEWS)/smelt_fpu.v:smelt_fpu.v \
                 $(TILE)/10_final.v:fpu_tile.v \
-                $(TOP_VIEWS)/smelt_fpu_ss.lib:smelt_fpu_ss.lib \
-                $(TOP_VIEWS)/smelt_fpu_ff.lib:smelt_fpu_ff.lib \
-                $(TOP_VIEWS)/smelt_fpu_ss.spef:smelt_fpu.spef \
-                $(TILE)/parasitics/10_final.spef:fpu_tile.spef \
+                $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/smelt_fpu_$(corner).lib:smelt_fpu_$(corner).lib \
+                    $(TOP_VIEWS)/smelt_fpu_$(corner).spef:smelt_fpu_$(corner).spef) \
+                $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE)/fpu_tile_$(corner).lib:fpu_tile_$(corner).lib \
+                    $(TILE)/parasitics/views_$(corner).spef:fpu_tile_$(corner).spef) \
                 constraints/smelt_fpu.func.sdc:smelt_fpu.func.sdc \
                 constraints/smelt_fpu.shift.sdc:smelt_fpu.shift.sdc
 
+HANDOFF_TARGETS = final-tile views-tile $(TOP_CI_TARGET) \
+                  $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/smelt_fpu_$(corner).lib)
+
+# A view that the flow has not made is listed and fails the target, and
+# so does a manifest that can't be written.
 .PHONY: handoff
-handoff: final-tile views-tile $(TOP_CI_TARGET) $(TOP)/views/smelt_fpu.lef $(TOP)/views/smelt_fpu_ff.lib
+handoff: $(HANDOFF_TARGETS)
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	@missing=0; for view in $(HANDOFF_VIEWS); do \
 	    source=$${view%%:*}; name=$${view#*:}; \
-	    if [ -f $$source ]; then cp $$source $(HANDOFF)/$$name; echo "handoff $$name from $$source"; \
+	    if [ -s $$source ]; then cp $$source $(HANDOFF)/$$name; echo "handoff $$name from $$source"; \
 	    else echo "handoff $$name MISSING ($$source not built)"; missing=1; fi; \
-	done; exit $$missing
+	done; \
+	python3 scripts/handoff_manifest.py --out $(HANDOFF)/MANIFEST \
+	    --signoff smelt_fpu=build/signoff/smelt_fpu/report.json \
+	    --signoff fpu_tile=build/signoff/fpu_tile/report.json \
+	    $(foreach view,$(HANDOFF_VIEWS),--view $(HANDOFF)/$(lastword $(subst :, ,$(view)))=$(firstword $(subst :, ,$(view)))) \
+	    || missing=1; \
+	exit $$missing
 
 # ----------------------------------------------------------------------------
 # Continuous integration
