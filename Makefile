@@ -257,7 +257,7 @@ signoff:
 	exit $$status
 
 signoff-checks: check-floorplan-tile $(TOP_CHECKS) four-state ci-gate \
-                $(if $(wildcard tools/flat.mk),scan-shift flat-timing)
+                $(if $(wildcard tools/flat.mk),scan-shift flat-timing) check-views
 
 # ----------------------------------------------------------------------------
 # Equivalence and design checks
@@ -328,6 +328,103 @@ handoff: $(HANDOFF_TARGETS)
 	    $(foreach view,$(HANDOFF_VIEWS),--view $(HANDOFF)/$(lastword $(subst :, ,$(view)))=$(firstword $(subst :, ,$(view)))) \
 	    || missing=1; \
 	exit $$missing
+
+# ----------------------------------------------------------------------------
+# Hand-off view checks
+# ----------------------------------------------------------------------------
+# Each check reads the hand-off folder. The VIEW_ variables can point one
+# of them at a damaged copy, to see the check fail.
+VIEW_CHECKS      := build/checks/views
+VIEW_PYTHON      ?= $(or $(PYTHON_EXE),python3)
+VIEW_TOP_LEF     ?= $(HANDOFF)/smelt_fpu.lef
+VIEW_TOP_GDS     ?= $(HANDOFF)/smelt_fpu.gds
+VIEW_TILE_LEF    ?= $(TILE)/fpu_tile.lef
+VIEW_TILE_GDS    ?= $(TILE)/10_final.gds
+VIEW_MODEL_DIR   ?= $(HANDOFF)
+VIEW_NETLIST_DIR ?= $(HANDOFF)
+VIEW_SPEF_DIR    ?= $(HANDOFF)
+
+# Both timing contexts take the SDC's 5% derates, which sign-off also
+# applies to a macro's Liberty arcs.
+VIEW_DERATES := early 0.95 late 1.05
+
+corner_libs_of = case $(1) in ss) libs="$(SS_LIBS)" ;; tt) libs="$(TT_LIBS)" ;; ff) libs="$(FF_LIBS)" ;; esac
+
+.PHONY: check-views check-views-layout check-views-timing check-views-netlist
+check-views: check-views-layout check-views-timing check-views-netlist
+
+# $(call lef_gds,DESIGN,LEF,GDS)
+lef_gds = $(VIEW_PYTHON) scripts/check_lef_gds.py --design $(1) --lef $(2) --gds $(3) \
+          --tech-lef $(TECH_LEF) --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt \
+          > $(VIEW_CHECKS)/lef_gds_$(1).log 2>&1 || status=1; cat $(VIEW_CHECKS)/lef_gds_$(1).log
+
+check-views-layout: handoff
+	@mkdir -p $(VIEW_CHECKS); status=0; \
+	$(call lef_gds,smelt_fpu,$(VIEW_TOP_LEF),$(VIEW_TOP_GDS)); \
+	$(call lef_gds,fpu_tile,$(VIEW_TILE_LEF),$(VIEW_TILE_GDS)); \
+	exit $$status
+
+# Each level's Liberty is timed against its netlists and parasitics from
+# the flat timing, one session a corner, mode and context.
+port_session = PORT_DESIGN=$$level PORT_CONTEXT=$$context PORT_MODE=$$mode PORT_LIBS="$$libs" \
+               PORT_NETLISTS="$$netlists" PORT_SPEFS="$$spefs" PORT_DERATES="$(VIEW_DERATES)" \
+               PORT_DRIVER=$$driver PORT_LOAD=$$load PORT_TABLE=$$table \
+               $(call layout,scripts/port_timing.tcl,$${table%.tsv}.log) \
+               || { tail -3 $${table%.tsv}.log; status=1; }
+
+check-views-timing: handoff $(FLAT)/smelt_fpu.v $(FLAT)/fpu_tile.v $(FLAT)/smelt_fpu.spef $(FLAT)/fpu_tile.spef
+	@mkdir -p $(VIEW_CHECKS); status=0; \
+	for level in smelt_fpu fpu_tile; do \
+	    budget=$$(python3 scripts/port_budget.py signoff/$$level.toml) || { status=1; continue; }; \
+	    driver=$${budget% *}; load=$${budget#* }; \
+	    case $$level in \
+	        smelt_fpu) corners="$(TOP_VIEW_CORNERS)"; flat="$(FLAT)/smelt_fpu.v $(FLAT)/fpu_tile.v"; \
+	                   flat_spefs="fpu_tile=$(FLAT)/fpu_tile.spef $(FLAT)/smelt_fpu.spef" ;; \
+	        fpu_tile)  corners="$(TILE_VIEW_CORNERS)"; flat="$(FLAT)/fpu_tile.v"; flat_spefs="$(FLAT)/fpu_tile.spef" ;; \
+	    esac; \
+	    pairs=""; \
+	    for corner in $$corners; do for mode in func shift; do \
+	        $(call corner_libs_of,$$corner); corner_libs=$$libs; \
+	        for context in model netlist; do \
+	            table=$(VIEW_CHECKS)/ports_$${level}_$${corner}_$${mode}_$${context}.tsv; \
+	            if [ $$context = model ]; then \
+	                libs="$$corner_libs $(VIEW_MODEL_DIR)/$${level}_$${corner}.lib"; netlists=$(VIEW_NETLIST_DIR)/$$level.v; spefs=""; \
+	            else \
+	                libs="$$corner_libs"; netlists="$$flat"; spefs="$$flat_spefs"; \
+	            fi; \
+	            $(port_session); \
+	        done; \
+	        pairs="$$pairs --pair $$corner:$$mode:$(VIEW_CHECKS)/ports_$${level}_$${corner}_$${mode}_model.tsv:$(VIEW_CHECKS)/ports_$${level}_$${corner}_$${mode}_netlist.tsv"; \
+	    done; done; \
+	    python3 scripts/check_port_timing.py --design $$level --summary $(VIEW_CHECKS)/ports_$$level.tsv $$pairs \
+	        > $(VIEW_CHECKS)/ports_$$level.log 2>&1 || status=1; \
+	    cat $(VIEW_CHECKS)/ports_$$level.log; \
+	done; exit $$status
+
+# The hand-off netlist must be the netlist of the DEF that the sign-off run
+# passed its equivalence and gate-level simulation on, and must read every
+# corner's parasitics with no loaded net left out.
+check-views-netlist: handoff
+	@mkdir -p $(VIEW_CHECKS); status=0; \
+	for level in smelt_fpu fpu_tile; do \
+	    def=$$(python3 scripts/check_netlist_source.py --config signoff/$$level.toml --show def) || { status=1; continue; }; \
+	    lefs=$$(python3 scripts/check_netlist_source.py --config signoff/$$level.toml --show lefs) || { status=1; continue; }; \
+	    NETLIST_LEFS="$(TECH_LEF) $(SC_LEFS) $$lefs" NETLIST_DEF=$$def NETLIST_OUT=$(VIEW_CHECKS)/$${level}_signoff_def.v \
+	        $(call layout,scripts/def_netlist.tcl,$(VIEW_CHECKS)/$${level}_signoff_def.log) \
+	        || { tail -3 $(VIEW_CHECKS)/$${level}_signoff_def.log; status=1; }; \
+	    python3 scripts/check_netlist_source.py --config signoff/$$level.toml --report build/signoff/$$level/report.json \
+	        --netlist $(VIEW_NETLIST_DIR)/$$level.v --from-def $(VIEW_CHECKS)/$${level}_signoff_def.v || status=1; \
+	    case $$level in smelt_fpu) corners="$(TOP_VIEW_CORNERS)" ;; fpu_tile) corners="$(TILE_VIEW_CORNERS)" ;; esac; \
+	    for corner in $$corners; do \
+	        $(call corner_libs_of,$$corner); \
+	        [ $$level = smelt_fpu ] && libs="$$libs $(VIEW_MODEL_DIR)/fpu_tile_$$corner.lib"; \
+	        log=$(VIEW_CHECKS)/annotation_$${level}_$$corner.log; \
+	        ANNOTATION_DESIGN=$$level ANNOTATION_CORNER=$$corner ANNOTATION_LIBS="$$libs" \
+	        ANNOTATION_NETLIST=$(VIEW_NETLIST_DIR)/$$level.v ANNOTATION_SPEF=$(VIEW_SPEF_DIR)/$${level}_$$corner.spef \
+	            $(call layout,scripts/check_annotation.tcl,$$log) || status=1; \
+	        grep -E '^ANNOTATION' $$log || { tail -3 $$log; status=1; }; \
+	    done; \
+	done; exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -1,0 +1,380 @@
+# ============================================================================
+# check_lef_gds.py  Hand-off LEF held against the merged GDS
+# ============================================================================
+
+import argparse
+import re
+import sys
+
+import klayout.db as db
+
+
+class LefError(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------------
+# LEF
+# ----------------------------------------------------------------------------
+# Every statement of the macro must be known here, so a line that is not
+# understood stops the check rather than dropping a pin or an obstruction.
+PIN_KEYWORDS = ("DIRECTION", "USE", "SHAPE", "ANTENNA")
+MACRO_KEYWORDS = ("CLASS", "FOREIGN", "SYMMETRY", "SITE")
+HEADER_KEYWORDS = ("VERSION", "BUSBITCHARS", "DIVIDERCHAR", "NAMESCASESENSITIVE")
+
+
+def read_lef(path, design):
+    macro = {"origin": (0.0, 0.0), "size": None, "pins": {}, "obstructions": {}}
+    found = False
+    block = []
+    shapes = None
+    layer = None
+    pin = None
+    with open(path) as source:
+        for number, raw in enumerate(source, 1):
+            line = raw.split("#", 1)[0].strip()
+            if not line:
+                continue
+            words = line.replace(";", " ; ").split()
+            head = words[0]
+            where = "%s:%d" % (path, number)
+            state = block[-1] if block else None
+
+            if head == "END":
+                if not block:
+                    if words[1:2] == ["LIBRARY"]:
+                        continue
+                    raise LefError("%s: END outside any block" % where)
+                closed = block.pop()
+                if closed in ("PORT", "OBS"):
+                    shapes, layer = None, None
+                elif closed == "PIN":
+                    pin = None
+                continue
+
+            if state is None:
+                if head in HEADER_KEYWORDS:
+                    continue
+                if head == "UNITS":
+                    block.append("UNITS")
+                    continue
+                if head == "MACRO":
+                    if words[1] != design:
+                        raise LefError("%s: macro %s, expected %s" % (where, words[1], design))
+                    found = True
+                    block.append("MACRO")
+                    continue
+            elif state == "UNITS":
+                if head in ("DATABASE", "TIME", "CAPACITANCE", "RESISTANCE", "POWER", "CURRENT", "VOLTAGE", "FREQUENCY"):
+                    continue
+            elif state == "MACRO":
+                if head in MACRO_KEYWORDS:
+                    continue
+                if head == "ORIGIN":
+                    macro["origin"] = (float(words[1]), float(words[2]))
+                    continue
+                if head == "SIZE" and words[2] == "BY":
+                    macro["size"] = (float(words[1]), float(words[3]))
+                    continue
+                if head == "PIN":
+                    pin = words[1]
+                    if pin in macro["pins"]:
+                        raise LefError("%s: pin %s given twice" % (where, pin))
+                    macro["pins"][pin] = {}
+                    block.append("PIN")
+                    continue
+                if head == "OBS":
+                    shapes = macro["obstructions"]
+                    block.append("OBS")
+                    continue
+            elif state == "PIN":
+                if head.startswith(PIN_KEYWORDS):
+                    continue
+                if head == "PORT":
+                    shapes = macro["pins"][pin]
+                    block.append("PORT")
+                    continue
+            elif state in ("PORT", "OBS"):
+                if head == "LAYER":
+                    layer = words[1]
+                    shapes.setdefault(layer, [])
+                    continue
+                if head == "RECT" and layer is not None:
+                    values = [float(word) for word in words[1:5]]
+                    shapes[layer].append(tuple(values))
+                    continue
+                if head == "POLYGON" and layer is not None:
+                    values = [float(word) for word in words[1:] if word != ";"]
+                    shapes[layer].append(tuple(values))
+                    continue
+            raise LefError("%s: statement not understood: %s" % (where, line))
+
+    if not found:
+        raise LefError("%s has no macro %s" % (path, design))
+    if macro["size"] is None:
+        raise LefError("macro %s has no SIZE" % design)
+    return macro
+
+
+def read_layer_map(lyt):
+    """LEF layer names to GDS (layer, datatype), from the kit's layer map."""
+    with open(lyt) as source:
+        text = source.read()
+    drawn, pins, labels = {}, {}, {}
+    for name, purpose, layer, datatype in re.findall(r"'(\w+?)(\.PIN|\.LABEL)? : (\d+)/(\d+)'", text):
+        target = {"": drawn, ".PIN": pins, ".LABEL": labels}[purpose]
+        target.setdefault(name, (int(layer), int(datatype)))
+    if not drawn:
+        raise LefError("no layer map in %s" % lyt)
+    return drawn, pins, labels
+
+
+def read_stack(tech_lef):
+    """Routing and cut layers of the technology LEF, bottom up."""
+    stack = []
+    name = None
+    with open(tech_lef) as source:
+        for line in source:
+            words = line.split()
+            if len(words) >= 2 and words[0] == "LAYER" and words[1] != "LEF58_TYPE":
+                name = words[1]
+            elif len(words) >= 2 and words[0] == "TYPE" and name is not None:
+                if words[1] in ("ROUTING", "CUT"):
+                    stack.append((name, words[1]))
+                name = None
+    return stack
+
+
+# ----------------------------------------------------------------------------
+# Geometry
+# ----------------------------------------------------------------------------
+def lef_box(values, origin, dbu):
+    if len(values) != 4:
+        raise LefError("polygon pins and obstructions are not compared: %s" % (values,))
+    x1, y1, x2, y2 = values
+    return db.Box(round((x1 + origin[0]) / dbu), round((y1 + origin[1]) / dbu),
+                  round((x2 + origin[0]) / dbu), round((y2 + origin[1]) / dbu))
+
+
+def show(box, dbu):
+    return "(%.3f %.3f %.3f %.3f)" % (box.left * dbu, box.bottom * dbu, box.right * dbu, box.top * dbu)
+
+
+def supply_names(layout, top, drawn, labels, layer_name, stack, boxes):
+    """Net names of pin shapes that carry no label, found through their
+    connection to a labelled shape. The stack below the pin layer is added
+    one cut and metal at a time until every shape is named."""
+    names = [name for name, _ in stack]
+    index = names.index(layer_name)
+    dbu = layout.dbu
+    found = {}
+    for depth in range(0, index // 2 + 1):
+        extractor = db.LayoutToNetlist(db.RecursiveShapeIterator(layout, top, []))
+        metal = extractor.make_layer(layout.layer(*drawn[layer_name]), "metal")
+        text = extractor.make_text_layer(layout.layer(*labels[layer_name]), "text")
+        extractor.connect(metal)
+        extractor.connect(metal, text)
+        upper = metal
+        for step in range(depth):
+            cut_name, lower_name = names[index - 2 * step - 1], names[index - 2 * step - 2]
+            if cut_name not in drawn or lower_name not in drawn:
+                break
+            cut = extractor.make_layer(layout.layer(*drawn[cut_name]), "cut%d" % step)
+            lower = extractor.make_layer(layout.layer(*drawn[lower_name]), "lower%d" % step)
+            extractor.connect(cut)
+            extractor.connect(lower)
+            extractor.connect(upper, cut)
+            extractor.connect(cut, lower)
+            upper = lower
+        extractor.extract_netlist()
+        for box in boxes:
+            net = extractor.probe_net(metal, db.DPoint(box.center().x * dbu, box.center().y * dbu))
+            name = net.expanded_name() if net is not None else ""
+            if name and not name.startswith("$"):
+                found[box] = name
+        if len(found) == len(boxes):
+            break
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--lef", required=True)
+    parser.add_argument("--gds", required=True)
+    parser.add_argument("--design", required=True)
+    parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--layer-map", required=True, help="the kit's KLayout technology file")
+    arguments = parser.parse_args()
+
+    failures = []
+
+    def verdict(item, problems, detail):
+        status = "FAIL" if problems else "PASS"
+        print("VIEW %-14s %s  %s" % (item, status, detail))
+        for problem in problems[:12]:
+            print("VIEW %-14s   %s" % (item, problem))
+        if len(problems) > 12:
+            print("VIEW %-14s   and %d more" % (item, len(problems) - 12))
+        if problems:
+            failures.append(item)
+
+    macro = read_lef(arguments.lef, arguments.design)
+    drawn, pin_layers, label_layers = read_layer_map(arguments.layer_map)
+    stack = read_stack(arguments.tech_lef)
+    kinds = dict(stack)
+
+    layout = db.Layout()
+    layout.read(arguments.gds)
+    top = layout.cell(arguments.design)
+    if top is None:
+        raise LefError("%s has no cell %s" % (arguments.gds, arguments.design))
+    dbu = layout.dbu
+    origin = (-macro["origin"][0], -macro["origin"][1])
+
+    # ------------------------------------------------------------------------
+    # Outline
+    # ------------------------------------------------------------------------
+    width, height = macro["size"]
+    outline = lef_box((0.0, 0.0, width, height), origin, dbu)
+    problems = []
+    if "DIEAREA" not in drawn:
+        raise LefError("the layer map has no DIEAREA layer")
+    die_index = layout.find_layer(*drawn["DIEAREA"])
+    die_shapes = list(top.shapes(die_index).each()) if die_index is not None else []
+    if len(die_shapes) != 1:
+        problems.append("the GDS has %d die-area shapes, expected one" % len(die_shapes))
+    else:
+        die = die_shapes[0].bbox()
+        if die != outline:
+            problems.append("LEF outline %s, GDS die area %s" % (show(outline, dbu), show(die, dbu)))
+    if not top.bbox().inside(outline):
+        problems.append("GDS extent %s lies outside the LEF outline %s" % (show(top.bbox(), dbu), show(outline, dbu)))
+    verdict("outline", problems, "LEF %.3f x %.3f um" % (width, height))
+
+    # ------------------------------------------------------------------------
+    # Pins
+    # ------------------------------------------------------------------------
+    lef_pins = set()
+    for name, layers in macro["pins"].items():
+        if not layers:
+            failures.append("pins")
+            print("VIEW pins           FAIL  pin %s has no shape" % name)
+        for layer, rects in layers.items():
+            for values in rects:
+                lef_pins.add((name, layer, lef_box(values, origin, dbu)))
+
+    gds_pins = set()
+    unnamed = []
+    labelled = 0
+    for layer, (number, datatype) in sorted(pin_layers.items()):
+        index = layout.find_layer(number, datatype)
+        if index is None:
+            continue
+        texts = []
+        if layer in label_layers:
+            label_index = layout.find_layer(*label_layers[layer])
+            if label_index is not None:
+                texts = [(shape.text.trans.disp, shape.text.string)
+                         for shape in top.shapes(label_index).each() if shape.is_text()]
+        by_point = {}
+        for point, string in texts:
+            by_point.setdefault((point.x, point.y), set()).add(string)
+        for shape in top.shapes(index).each():
+            box = shape.bbox()
+            if not (shape.is_box() or (shape.is_polygon() and shape.polygon.is_box())):
+                unnamed.append((layer, box, "pin shape is not a rectangle"))
+                continue
+            names = set()
+            for (x, y), strings in by_point.items():
+                if box.contains(db.Point(x, y)):
+                    names |= strings
+            if len(names) == 1:
+                gds_pins.add((names.pop(), layer, box))
+                labelled += 1
+            elif len(names) > 1:
+                unnamed.append((layer, box, "labels %s" % " ".join(sorted(names))))
+            else:
+                unnamed.append((layer, box, None))
+
+    # Supply straps carry one label a net, so the other straps are named
+    # by their connection to it.
+    problems = []
+    unresolved = [entry for entry in unnamed if entry[2] is None]
+    for layer in sorted({entry[0] for entry in unresolved}):
+        boxes = [entry[1] for entry in unresolved if entry[0] == layer]
+        found = supply_names(layout, top, drawn, label_layers, layer, stack, boxes)
+        for box in boxes:
+            if box in found:
+                gds_pins.add((found[box], layer, box))
+            else:
+                problems.append("GDS pin shape on %s at %s has no name" % (layer, show(box, dbu)))
+    for layer, box, reason in unnamed:
+        if reason is not None:
+            problems.append("GDS pin shape on %s at %s: %s" % (layer, show(box, dbu), reason))
+
+    only_lef = sorted(lef_pins - gds_pins, key=lambda item: (item[0], item[1]))
+    only_gds = sorted(gds_pins - lef_pins, key=lambda item: (item[0], item[1]))
+    for name, layer, box in only_lef:
+        problems.append("LEF pin %s on %s at %s has no GDS pin shape" % (name, layer, show(box, dbu)))
+    for name, layer, box in only_gds:
+        problems.append("GDS pin %s on %s at %s is not in the LEF" % (name, layer, show(box, dbu)))
+    if not lef_pins:
+        problems.append("the LEF has no pin shapes")
+    supplies = sorted({name for name, layer, box in lef_pins if name in ("VDD", "VSS")})
+    verdict("pins", problems, "%d pins, %d shapes in the LEF, %d in the GDS (%d labelled), supplies %s"
+            % (len(macro["pins"]), len(lef_pins), len(gds_pins), labelled, " ".join(supplies) or "none"))
+
+    # ------------------------------------------------------------------------
+    # Obstructions
+    # ------------------------------------------------------------------------
+    # Every routing layer with shapes in the GDS must be obstructed over
+    # them, pins aside. A cut layer is covered by its own obstruction or by
+    # those of the routing layers next to it.
+    def covered(layer, index):
+        rects = [lef_box(values, origin, dbu) for values in macro["obstructions"].get(layer, [])]
+        if not rects:
+            return False
+        extent = top.bbox(index)
+        if any(extent.inside(rect) for rect in rects):
+            return True
+        region = db.Region(top.begin_shapes_rec(index))
+        region -= db.Region(rects)
+        region -= db.Region([box for name, pin_layer, box in lef_pins if pin_layer == layer])
+        return region.is_empty()
+
+    problems = []
+    used = []
+    names = [name for name, _ in stack]
+    for position, (layer, kind) in enumerate(stack):
+        if layer not in drawn:
+            continue
+        index = layout.find_layer(*drawn[layer])
+        if index is None or top.bbox(index).empty():
+            continue
+        used.append(layer)
+        if covered(layer, index):
+            continue
+        if kind == "CUT":
+            neighbours = [names[i] for i in (position - 1, position + 1)
+                          if 0 <= i < len(names) and kinds[names[i]] == "ROUTING"]
+            if neighbours and all(neighbour in drawn and covered(neighbour, layout.find_layer(*drawn[neighbour]))
+                                  for neighbour in neighbours):
+                continue
+        problems.append("%s is used in the GDS and not obstructed in the LEF" % layer)
+    if not used:
+        problems.append("no LEF layer has shapes in the GDS")
+    verdict("obstructions", problems, "layers used %s" % " ".join(used))
+
+    if failures:
+        print("LEF-GDS FAIL %s (%s)" % (arguments.design, ", ".join(dict.fromkeys(failures))))
+        return 1
+    print("LEF-GDS PASS %s" % arguments.design)
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (LefError, OSError, RuntimeError, ValueError, IndexError) as error:
+        print("LEF-GDS FAIL: %s" % error)
+        sys.exit(1)
