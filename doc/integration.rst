@@ -407,32 +407,52 @@ of the Smelt-FPU Interface, section 14.
 
 ``make handoff`` builds every view that is missing or out of date from the
 committed sources, copies the views into ``build/handoff`` under the names
-below and fails, listing the view, when one could not be made. The timing
-models are written one corner a session from the routed database. The views
+below and fails, listing the view, when one could not be made. Each timing
+model is written in a session of its own with one corner loaded. The views
 are given in the following table.
 
-======================== ============================================================
-File                     Content
-======================== ============================================================
-smelt_fpu.gds            full layout, the sixteen tiles merged
-smelt_fpu.lef            abstract with pins, obstructions and the M9 supply pins
-smelt_fpu.v              netlist of the top, scan inserted, without fill and taps
-fpu_tile.v               netlist of the tile
-smelt_fpu_ss.lib         timing model at SS, 0.63 V, 100 C
-smelt_fpu_ff.lib         timing model at FF, 0.77 V, 0 C
-smelt_fpu.spef           parasitics of the top
-fpu_tile.spef            parasitics of the tile
-smelt_fpu.func.sdc       the macro's functional constraints
-smelt_fpu.shift.sdc      the macro's shift constraints
-======================== ============================================================
+============================ ============================================================
+File                         Content
+============================ ============================================================
+smelt_fpu.gds                full layout, the sixteen tiles merged
+smelt_fpu.lef                abstract with pins, obstructions and the M9 supply pins
+smelt_fpu.v                  netlist of the top, scan inserted, without fill and taps
+fpu_tile.v                   netlist of the tile
+smelt_fpu_ss.lib             timing model at SS, 0.63 V, 100 C
+smelt_fpu_ff.lib             timing model at FF, 0.77 V, 0 C
+smelt_fpu_ss.spef            parasitics of the top for the SS model
+smelt_fpu_ff.spef            parasitics of the top for the FF model
+fpu_tile_ss.lib and so on    the tile's timing models at SS, TT and FF, which the top's
+                             own timing reads, with the tile's parasitics at each corner
+smelt_fpu.func.sdc           the macro's functional constraints
+smelt_fpu.shift.sdc          the macro's shift constraints
+MANIFEST                     size and sha256 of each file, the commit, and the sign-off
+                             run of each level whose recorded inputs match it
+============================ ============================================================
 
 The timing models come from the functional constraints with the driving
 cells left out and scan_en left free, and they hold arcs into scan_in and out
-of scan_out. The parasitics are extracted with the kit's one set of RC rules,
-which serves every corner. There is no TT timing model. The SDC files find
-the reference of section 4.2 with the sign-off command's SDC procedures, which
-they source from where that command is installed. A flow without it must name
-the reference register in their place.
+of scan_out. The setup and hold constraints of a model already hold the
+block's 5% derates, and its delays do not. The integrator's late and early
+derates on cell delays complete them, as the block's sign-off applies them,
+and must not be put on the constraints. The parasitics are extracted with the
+kit's one set of RC rules, which serves every corner, so the SS and FF files
+differ only in the corner they were written for. There is no TT model of the
+top. The SDC files find the reference of section 4.2 with the sign-off
+command's SDC procedures, which they source from where that command is
+installed. A flow without it must name the reference register in their
+place.
+
+The LEF obstructions overlap the pins, which are reached from outside the
+edge, and the M9 supply straps. A tool that honours obstructions over pins
+will not connect to the straps without a setting for it.
+
+``make check-views`` holds the views against their sources before release
+(run record r10). The LEF is compared with the GDS (outline, every pin shape
+and the obstructed layers), each Liberty model with the flat timing of its
+level's netlists and parasitics at every port, and the netlists with the DEF
+that sign-off passed and with every corner's SPEF. A model may be optimistic
+by at most 2.0 ps at any port.
 
 12 Sources of the Figures
 =========================

@@ -56,8 +56,15 @@ Closed:
   levels (RTL and netlist), layout targets, the scan shift simulation (2
   tile chains of 514 and 32 top chains of up to 739 flops) and equivalence
   of each level's final netlist with its RTL.
-- Hand-off views (`make handoff`): GDS, LEF, netlists, SPEF, SDC and the
-  top's Liberty at SS and FF, written one corner a session.
+- Hand-off views (`make handoff`): GDS, LEF, netlists, SDC, Liberty of the
+  top at SS and FF and of the tile at SS, TT and FF, SPEF at the same
+  corners, each written one corner a session, and a manifest with each
+  file's checksum, the commit and the matching sign-off run of each level.
+- Hand-off view checks (`make check-views`, part of `make signoff-checks`):
+  LEF against GDS, every port of each Liberty model against flat timing
+  (worst optimism 1.36 ps against a tolerance of 2.0 ps), and the netlists
+  against the signed-off DEF and every corner's SPEF. All pass on the views
+  of the layout of `15421fb` (`runs/r10_handoff_views.rst`).
 
 Open:
 - The top's static drop of 1.11% leaves 0.09% of its 1.2% share, so its
@@ -144,8 +151,9 @@ the equivalence check of the last netlist of each level against the RTL,
 the early sign-off on each level's placed DEF, the floorplan and scan
 checks, the four-state reset check and a gate on the flow's reports against
 `signoff/pending`. `make` builds every result from the committed
-files, `make signoff` runs the whole sign-off at every level, and `make model`
-runs the protocol models (outside CI).
+files, `make signoff` runs the whole sign-off at every level and then the
+project's own checks, `make handoff` writes the integrator's views into
+`build/handoff`, and `make model` runs the protocol models (outside CI).
 
 Required tools: the sign-off command `signoff` (the project's sign-off), the
 synthesis, place-and-route, simulation and equivalence tools named in
