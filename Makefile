@@ -267,6 +267,43 @@ signoff-checks: check-floorplan-tile $(TOP_CHECKS) four-state ci-gate \
 -include tools/flat.mk
 
 # ----------------------------------------------------------------------------
+# Worst paths by class
+# ----------------------------------------------------------------------------
+# The tile and the top are timed from their final databases and the flow's
+# own extraction, the top through the tile's timing views, and flat timing
+# from the netlists and parasitics of the flat timing check. Setup is listed
+# at SS and hold at FF, and flat timing takes one session a corner.
+PATHS           := build/paths
+PATHS_TOP_DIR   := $(or $(TOP),build/smelt_fpu)
+PATHS_FLAT_DIR  ?= $(or $(FLAT),build/flat)
+PATHS_TILE_DB   ?= $(TILE)/10_final.odb
+PATHS_TILE_SPEF ?= $(TILE)/parasitics/10_final.spef
+PATHS_TOP_DB    ?= $(PATHS_TOP_DIR)/10_final.odb
+PATHS_TOP_SPEF  ?= $(PATHS_TOP_DIR)/10_final.spef
+PATHS_TILE_LIB  ?= $(TILE)/fpu_tile_ss.lib
+PATHS_FLAT_INPUTS = $(addprefix $(PATHS_FLAT_DIR)/,smelt_fpu.v fpu_tile.v smelt_fpu.spef fpu_tile.spef)
+
+# $(call path_session,LEVEL,CORNERS,NAME,SETTINGS)
+path_session = PATHS_LEVEL=$(1) PATHS_CORNERS="$(2)" PATHS_REPORT=$(PATHS)/$(3).rpt $(4) \
+               $(call layout,scripts/path_classes.tcl,$(PATHS)/$(3).log) || status=1; \
+               grep -E '^PATHS' $(PATHS)/$(3).log || { echo "PATHS $(3) no verdict, see $(PATHS)/$(3).log"; status=1; };
+
+.PHONY: path-classes
+path-classes: scripts/path_classes.tcl $(PATHS_TILE_DB) $(PATHS_TOP_DB) $(PATHS_TILE_LIB) \
+              $(PATHS_TILE_LIB:_ss.lib=_ff.lib) $(PATHS_FLAT_INPUTS)
+	@mkdir -p $(PATHS)
+	@status=0; \
+	$(call path_session,tile,SS FF,tile,PATHS_DB=$(PATHS_TILE_DB) PATHS_SPEF=$(PATHS_TILE_SPEF) PATHS_SDC=$(TILE_SDC)) \
+	$(call path_session,top,SS FF,top,PATHS_DB=$(PATHS_TOP_DB) PATHS_SPEF=$(PATHS_TOP_SPEF) \
+	    PATHS_TILE_LIB=$(PATHS_TILE_LIB) PATHS_SDC=$(TOP_SDC)) \
+	$(foreach corner,SS FF,$(call path_session,flat,$(corner),flat_$(corner), \
+	    PATHS_TOP_NETLIST=$(PATHS_FLAT_DIR)/smelt_fpu.v PATHS_TILE_NETLIST=$(PATHS_FLAT_DIR)/fpu_tile.v \
+	    PATHS_SPEF=$(PATHS_FLAT_DIR)/smelt_fpu.spef PATHS_TILE_SPEF=$(PATHS_FLAT_DIR)/fpu_tile.spef \
+	    PATHS_SDC=$(TOP_SDC))) \
+	! grep -q '^PATHS [a-z]* FAIL' $(PATHS)/*.log || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 # The block's LEF, netlist, parasitics and timing models are written from
