@@ -304,6 +304,28 @@ path-classes: scripts/path_classes.tcl $(PATHS_TILE_DB) $(PATHS_TOP_DB) $(PATHS_
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Cells by kind
+# ----------------------------------------------------------------------------
+# Each level's final cells, split by the step that added them. Placed
+# instances are counted as the target script counts them.
+KINDS         := $(or $(CHECKS),build/checks)
+KINDS_TILE_DB ?= $(TILE)/10_final.odb
+KINDS_TOP_DB  ?= $(PATHS_TOP_DIR)/10_final.odb
+
+# $(call cell_kinds,LEVEL,DATABASE)
+cell_kinds = KINDS_LEVEL=$(1) KINDS_DB=$(2) KINDS_REPORT=$(KINDS)/cell_kinds_$(1).txt \
+             $(call layout,scripts/cell_kinds.tcl,$(KINDS)/cell_kinds_$(1).log) || status=1; \
+             grep -E '^KINDS' $(KINDS)/cell_kinds_$(1).log || { echo "KINDS $(1) no verdict"; status=1; };
+
+.PHONY: cell-kinds
+cell-kinds: scripts/cell_kinds.tcl $(KINDS_TILE_DB) $(KINDS_TOP_DB)
+	@mkdir -p $(KINDS)
+	@status=0; \
+	$(call cell_kinds,fpu_tile,$(KINDS_TILE_DB)) \
+	$(call cell_kinds,smelt_fpu,$(KINDS_TOP_DB)) \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 # The block's LEF, netlist, parasitics and timing models are written from
