@@ -392,6 +392,17 @@ foreach {check side corner} $checks {
                 $crossings [llength $ends]]
         }
     }
+
+    # Endpoints that a gain of 20 ps on the worst path would have to carry
+    set worst [get_property [lindex [worst_ends $side $corner all] 0] slack]
+    set options [list -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -slack_max [expr {$worst + 20}]]
+    if {[llength $corners] > 1} {
+        lappend options -scenes $corner
+    }
+    set near [llength [find_timing_paths {*}$options]]
+    puts $channel [format "%s %s at %s: %d endpoints below %.1f ps" $level $check [string toupper $corner] $near [expr {$worst + 20}]]
+    puts $channel ""
+    puts [format "PATHS %s %s %s %d endpoints within 20 ps of the worst" $level $check [string toupper $corner] $near]
 }
 close $channel
 close $table
