@@ -237,10 +237,8 @@ proc path_row {end side corner} {
             }
         }
     }
-    # Pessimism removal adds to the capture clock for setup and takes from
-    # it for hold.
-    set credit [expr {$side eq "max" ? $crpr : -$crpr}]
-    set skew [expr {$launch eq "" ? "" : $capture + $credit - $launch}]
+    # The timer gives the pessimism removal with the sign of its check.
+    set skew [expr {$launch eq "" ? "" : $capture + $crpr - $launch}]
     set data_delay [expr {[lindex $times end] - [lindex $times 0] + ($launch_arc eq "" ? 0 : $launch_arc)}]
     set wire_share [expr {$data_delay > 0 ? 100.0 * $net_delay / $data_delay : 0.0}]
 
