@@ -265,6 +265,7 @@ signoff-checks: check-floorplan-tile $(TOP_CHECKS) four-state ci-gate \
 -include tools/equivalence.mk
 -include tools/checks.mk
 -include tools/flat.mk
+-include tools/units.mk
 
 # ----------------------------------------------------------------------------
 # Worst paths by class
