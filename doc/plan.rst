@@ -22,7 +22,10 @@ is fixed after the first synthesis to come nearest to 325,000 placed
 instances. At 2 the pool loses about 45% of its instances and half its peak
 throughput.
 
-The main figures are given in the following table.
+The main figures are given in the following table. Instance counts and
+the die are those of the final layout of commit 15421fb, as the layout
+targets script counts them (taps included, fill left out), and section 9.3
+gives them by unit.
 
 =============================== ============================= =================
 Figure                          Value                         Limit
@@ -31,10 +34,10 @@ core_clk                        952 ps at SS                  952 ps
 Peak throughput                 16 FMA a cycle, 33.6 GFLOP/s  16 FMA a cycle
 Decision offset                 2 cycles                      at most 4
 Uncontended FMA latency         8 cycles                      at most 14
-Instances, tile (routed)        10,937                        planned 18,000
-Instances, top's own logic      54,581 placed                 planned 35,000
-Instances, placed in total      about 242,000                 about 325,000
-Die                             325.62 x 162.81 um            2:1
+Instances, tile (placed)        11,508 (10,937 cells)         planned 18,000
+Instances, top's own (placed)   80,062 (70,285 cells)         planned 35,000
+Instances, placed in total      264,190                       about 325,000
+Die                             334.80 x 167.40 um            2:1
 =============================== ============================= =================
 
 What is seen at the ports is specified in the Smelt-FPU Interface, which this
@@ -285,6 +288,107 @@ a span of 20.16 um for its 157 signal pins (112 in, 45 out), in bit order on
 M5 and M7. That is about 8 pins a micron against about 36 M5 and M7 tracks a
 micron. A group's four tiles lie under its eight cores, so a group spans about
 161 um of edge and a request travels at most about 400 um to its tile.
+
+9.3 Size by Unit
+----------------
+
+The specification's instance counts were estimates made before synthesis:
+18,000 a tile, 35,000 for the top's own logic and about 325,000 placed in
+all. The final layout of commit 15421fb holds 264,190 placed instances. This
+section splits that count by unit and by the step that made each cell.
+
+Both levels are synthesized flat, so the cells by module come from a second
+synthesis of the frozen RTL with every module kept (``make synth-units`` at
+commit 3e970b4, which runs the project's synthesis script with the hierarchy
+kept). Kept with optimisation across their borders, the modules add up to
+the flow's own counts exactly, 9,839 and 28,960 cells. Built apart, each
+module is larger, 10,619 and 35,832 cells in all, but the parts of a unit
+can be told apart. Registers are counted by hierarchical name in the
+register record of the flow's synthesis. The tile's cells by unit are given
+in the following table.
+
+=========================== ================ ======== ======= =========
+Unit                        Module           Across   Apart   Registers
+=========================== ================ ======== ======= =========
+FMA pipeline                fma_pipe         4,806    5,810   354
+Divide and square root      divsqrt          2,011    1,956   162
+Side path                   side_pipe        1,275    1,363   126
+Result queue                result_queue     773      810     185
+Input registers and muxes   fpu_tile         807      465     141
+Control                     tile_control     164      213     60
+Clock gates                 clock_gate       3        2       0
+Total                                        9,839    10,619  1,028
+=========================== ================ ======== ======= =========
+
+Built apart, the FMA pipeline's 5,810 cells are the Booth multiplier with
+its compressor tree (1,718), the 76-bit adder with its merge (841), the
+leading-zero anticipator (776), the normalizer (494), the alignment (371),
+the rounding (146) and the stage registers and their logic (1,464). The
+top's cells by unit are given in the following table.
+
+=========================== ================ ======== ======= =========
+Unit                        Copies           Across   Apart   Registers
+=========================== ================ ======== ======= =========
+Port slices                 32               8,422    12,043  5,122
+Tile arbiters               16               6,282    8,538   1,344
+Crossbar halves and joins   32 and 16        in top   8,880   0
+Writeback arbiters          32               459      3,805   161
+Group configuration         4                1,539    1,589   176
+Configuration relays        11               347      384     192
+Configuration unit          1                128      142     46
+Reset pipeline              1                63       115     57
+Top's own logic             1                11,720   336     0
+Total                                        28,960   35,832  7,098
+=========================== ================ ======== ======= =========
+
+With optimisation across the borders, the crossbar and most of the
+writeback merge into the top's own logic, which is why that row holds
+11,720 cells in the first column.
+
+The layout targets script counts as placed instances every instance of a
+final database but fill and the tile macros, so taps and row-end cells count
+and fill does not. The sign-off figure placed_cells counts standard cells
+alone (10,937 and 70,285). The cells of the final databases by the step that
+made them are given in the following table (``make cell-kinds`` at commit
+b3fc7c1).
+
+======================================= ========= =========
+Kind                                    Tile      Top
+======================================= ========= =========
+Synthesized, kept or resized            9,659     28,101
+Logic rebuilt by timing repair          180       1,362
+Repair buffers and inverters            531       26,038
+Slew and load buffers                   0         888
+Wire-length buffers                     0         432
+Hold delay cells                        313       7,554
+Port buffers                            167       5,057
+Clock tree buffers                      83        757
+Scan gates, buffers and lockup latches  4         96
+Standard cells                          10,937    70,285
+Taps and row-end cells                  571       9,777
+Placed instances                        11,508    80,062
+Fill, not counted                       15,824    465,802
+======================================= ========= =========
+
+The planned size that follows from these counts is given in the following
+table. The flow adds 11% to the tile's synthesized cells and 143% to the
+top's, where repair buffers on the long request, crossbar and result wires,
+hold cells on the request inputs and a buffer at each of about 5,000 ports
+make most of it.
+
+=============== =========== ========== ======== ==========
+Level           Synthesized Added, net Taps     Placed
+=============== =========== ========== ======== ==========
+Tile            9,839       1,098      571      11,508
+Sixteen tiles   157,424     17,568     9,136    184,128
+Top             28,960      41,325     9,777    80,062
+Total           186,384     58,893     18,913   264,190
+=============== =========== ========== ======== ==========
+
+The planned size is therefore about 11,500 placed instances a tile, 80,000
+for the top and 264,000 in all. The specification's target of about 325,000
+stays, and the layout targets fail it by 18.7%, since nothing is added to
+reach it.
 
 10 Power Grid
 =============
