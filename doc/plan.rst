@@ -372,9 +372,8 @@ Fill, not counted                       15,824    465,802
 
 The planned size that follows from these counts is given in the following
 table. The flow adds 11% to the tile's synthesized cells and 143% to the
-top's, where repair buffers on the long request, crossbar and result wires,
-hold cells on the request inputs and a buffer at each of about 5,000 ports
-make most of it.
+top's, where repair buffers, hold cells on the request inputs and a buffer
+at each of about 5,000 ports make most of it.
 
 =============== =========== ========== ======== ==========
 Level           Synthesized Added, net Taps     Placed
