@@ -2,10 +2,10 @@
 # path_classes.tcl  Worst setup and hold paths by class
 # ============================================================================
 
-set level  $::env(PATHS_LEVEL)
-set report $::env(PATHS_REPORT)
-set count  [expr {[info exists ::env(PATHS_COUNT)] ? $::env(PATHS_COUNT) : 20}]
-set corners [string tolower $::env(PATHS_CORNERS)]
+set level       $::env(PATHS_LEVEL)
+set report      $::env(PATHS_REPORT)
+set count       [expr {[info exists ::env(PATHS_COUNT)] ? $::env(PATHS_COUNT) : 20}]
+set corners     [string tolower $::env(PATHS_CORNERS)]
 set tile_master fpu_tile
 
 # A listing that can't be made fails, so the session always ends with a
@@ -215,13 +215,13 @@ proc path_row {end side corner} {
             set net_delay [expr {$net_delay + $delay}]
         }
     }
-    # Registers clock on CLK, the tile's model on core_clk.
     set capture [seconds_to_ps [$end target_clk_delay]]
     set crpr [seconds_to_ps [$end check_crpr]]
     if {[owner $start_name] eq "port"} {
         set launch [expr {$::reference eq "" ? "" : [clock_arrival [get_pins $::reference] $side $corner]}]
         set launch_arc 0.0
     } else {
+        # Registers clock on CLK, the tile's model on core_clk.
         set launch ""
         foreach clock_pin {CLK core_clk} {
             set pin [get_pins -quiet [string map {[ \\[ ] \\]} [instance_of $start_name]]/$clock_pin]
@@ -257,8 +257,8 @@ proc path_row {end side corner} {
         class "[class_name $start_name] -> [class_name $end_name]"
 }
 
-proc show {value {format %.1f}} {
-    expr {$value eq "" ? "-" : [format $format $value]}
+proc show {value} {
+    expr {$value eq "" ? "-" : [format %.1f $value]}
 }
 
 # ----------------------------------------------------------------------------
