@@ -8,7 +8,7 @@ This record finds which paths set each figure and why the top's own run and
 flat timing differ by about 35 ps.
 
 All figures come from ``make path-classes`` (``scripts/path_classes.tcl`` at
-commit 82c3a74) on the final databases of the layout of commit 15421fb and
+commit 13c1719) on the final databases of the layout of commit 15421fb and
 the flat timing check's netlists and parasitics of that layout. The tile and
 the top are read as their final stage reads them, with the flow's own
 extraction and SS and FF in one session, so they repeat the flow's final
