@@ -304,7 +304,7 @@ kept). Kept with optimisation across their borders, the modules add up to
 the flow's own counts exactly, 9,839 and 28,960 cells. Built apart, each
 module is larger, 10,619 and 35,832 cells in all, but the parts of a unit
 can be told apart. Registers are counted by hierarchical name in the
-register record of the flow's synthesis. The tile's cells by unit are given
+register record of the flow's synthesis for the layout of commit 15421fb. The tile's cells by unit are given
 in the following table.
 
 =========================== ================ ======== ======= =========
@@ -321,7 +321,7 @@ Total                                        9,839    10,619  1,028
 =========================== ================ ======== ======= =========
 
 Built apart, the FMA pipeline's 5,810 cells are the Booth multiplier with
-its compressor tree (1,718), the 76-bit adder with its merge (841), the
+its compressor tree (1,718), the adder with its carry-save merge (841), the
 leading-zero anticipator (776), the normalizer (494), the alignment (371),
 the rounding (146) and the stage registers and their logic (1,464). The
 top's cells by unit are given in the following table.
