@@ -284,8 +284,15 @@ PATHS_TOP_SPEF  ?= $(PATHS_TOP_DIR)/10_final.spef
 PATHS_TILE_LIB  ?= $(TILE)/fpu_tile_ss.lib
 PATHS_FLAT_INPUTS = $(addprefix $(PATHS_FLAT_DIR)/,smelt_fpu.v fpu_tile.v smelt_fpu.spef fpu_tile.spef)
 
+# A threshold what-if swaps the cells named in PATHS_SL_TILE and
+# PATHS_SL_TOP for their SL twins before listing, for example
+# PATHS_SL_TILE='u_fma.s2_magnitude*' with PATHS=build/paths_sl.
+PATHS_SL_TILE ?=
+PATHS_SL_TOP  ?=
+
 # $(call path_session,LEVEL,CORNERS,NAME,SETTINGS)
 path_session = PATHS_LEVEL=$(1) PATHS_CORNERS="$(2)" PATHS_REPORT=$(PATHS)/$(3).rpt $(4) \
+               PATHS_SL_TILE='$(PATHS_SL_TILE)' PATHS_SL_TOP='$(PATHS_SL_TOP)' \
                $(call layout,scripts/path_classes.tcl,$(PATHS)/$(3).log) || status=1; \
                grep -E '^PATHS' $(PATHS)/$(3).log || { echo "PATHS $(3) no verdict, see $(PATHS)/$(3).log"; status=1; };
 

@@ -120,6 +120,46 @@ if {$level ne "tile" && [llength $tiles] != 16} {
 }
 
 # ----------------------------------------------------------------------------
+# Threshold what-if
+# ----------------------------------------------------------------------------
+# PATHS_SL_TILE names tile cells and PATHS_SL_TOP top cells that are swapped
+# for their SL twins in place, on the same parasitics, to judge a threshold
+# change before the flow makes it. Nothing is placed or repaired after the
+# swap, and a pattern list that swaps nothing fails.
+proc swap_to_sl {patterns prefixes} {
+    set swapped 0
+    foreach prefix $prefixes {
+        foreach pattern $patterns {
+            foreach cell [get_cells -quiet $prefix$pattern] {
+                set master [get_property $cell ref_name]
+                set twin [regsub {_(L|R)$} $master _SL]
+                if {$twin ne $master} {
+                    replace_cell $cell $twin
+                    incr swapped
+                }
+            }
+        }
+    }
+    return $swapped
+}
+
+set what_if {}
+if {$level ne "top" && [info exists ::env(PATHS_SL_TILE)] && [string trim $::env(PATHS_SL_TILE)] ne ""} {
+    set prefixes [expr {$level eq "flat" ? [lmap tile $tiles { string map {[ \\[ ] \\]} $tile/ }] : {{}}}]
+    lappend what_if tile $::env(PATHS_SL_TILE) $prefixes
+}
+if {$level ne "tile" && [info exists ::env(PATHS_SL_TOP)] && [string trim $::env(PATHS_SL_TOP)] ne ""} {
+    lappend what_if top $::env(PATHS_SL_TOP) {{}}
+}
+foreach {part patterns prefixes} $what_if {
+    set swapped [swap_to_sl $patterns $prefixes]
+    if {$swapped == 0} {
+        give_up "the $part patterns swap no cell"
+    }
+    puts "PATHS $level what-if: $swapped $part cells swapped for their SL twins"
+}
+
+# ----------------------------------------------------------------------------
 # Path figures
 # ----------------------------------------------------------------------------
 # Owner of a pin: the tile instance that holds it, "port" or "top".
