@@ -170,8 +170,34 @@ e5e9d31), whose crossing listing took every tile output.
 5 The Next 20 ps
 ----------------
 
-None of the changes below was applied or run. Each names the paths that
-call for it.
+None of the changes below was applied in the flow. Each names the paths
+that call for it. The threshold changes were judged with the script's
+what-if, which swaps named cells for their SL twins in place on the same
+parasitics before it lists the paths (commit 3cd1e47), with the following
+settings.
+
+.. code-block:: text
+
+   PATHS_SL_TILE='u_fma.s2_magnitude* u_divsqrt.remainder* _12133_ _12135_
+                  _12136_ _12142_ _12143_ _12144_'
+   PATHS_SL_TOP='g_tile*u_arbiter.pointer_upper*'
+
+It swapped 110 cells a tile and 126 of the top's 128 pointer_upper flops,
+with the results given in the following table.
+
+======  ============  ============  ===========  ==========
+Level   Setup before  Setup after   Hold before  Hold after
+======  ============  ============  ===========  ==========
+tile    +16.2         +37.7         +9.5         +2.4
+top     +37.2         +45.0         +7.9         -2.1
+flat    +7.1          +28.6         +7.9         -2.1
+======  ============  ============  ===========  ==========
+
+The tile's figures are its register-to-register paths, since its issue
+inputs stay at +1.1 ps. The hold figures fall because the faster flops
+launch scan shift paths. In the tile the worst is u_divsqrt.remainder[14]
+to s4_data[2]/SI, and in the top tile 3's arbiter pointer_upper[6] to
+accept_count[31]/SI.
 
 5.1 Tile
 ~~~~~~~~
@@ -199,15 +225,17 @@ forbids today. Flat timing shows at least 99.3 ps of it at FF.
 ~~~~~~~
 
 Setup at SS is held by the arbitration path (25 endpoints below +57.2 ps).
-Three changes are available, and any two give 20 ps on the 18 pointer_upper
-paths.
+Three changes are available, and together they give 20 ps on the 18
+pointer_upper paths.
 
 * Threshold of the capturing flops. Of the 128 arbiter flops
   pointer_upper[*], 70 are SDFHx1_R and 56 SDFHx1_L. The two worst paths
   end on RVT flops with 23.0 and 23.4 ps of setup, against about 13 ps for
   the tile's SL input registers. The top's scan swap (``flow/top/scan.tcl``)
   would take the SL twin for names that match ``^pointer_upper\[``, as the
-  tile's swap already does for ``^ir_``.
+  tile's swap already does for ``^ir_``. The what-if gives +7.8 ps (+45.0)
+  and takes the scan shift paths that these flops launch to -2.1 ps of
+  hold at FF, so hold repair on those SI pins must follow.
 * Buffering of tile_request. Core 24's tile_request[3] at (190.2, 8.4) um
   reaches tile 15's arbiter at about (289, 32) um through rebuffer28136
   (x 200.2), rebuffer28138 and rebuffer28137 (x 221), then rebuffer14043 back
@@ -257,17 +285,27 @@ _12634_, _12640_ to _12644_       MAJ, OR2, INV, AO331  123.6
 ================================  ====================  ======  =========
 
 The launching register is an RVT flop that takes 110.5 ps to drive 3.7 fF,
-where the top's SL port registers take 55 to 61 ps into 1.8 to 2.8 fF.
-The SL twin for the s2_magnitude flops, by extending the tile's
-``input_registers`` pattern to ``^(ir_|s2_magnitude\[|remainder\[)`` in
-``flow/tile/settings.tcl``, should give about 40 ps on this path in every
-copy. INVx2_SL or larger for rebuffer2316,
-whose 83.8 ps slew slows the first carry, and SL full adders in the carry
-chain give more. The same pattern covers the divider's remainder path
-(+20.5 ps), whose launching and capturing flops are SDFHx1_R with 95.1 ps of
-clock-to-output and 36.3 ps of setup, with nine FAx1_L carries between
-them. The two registers hold 104 flops (78 of s2_magnitude and 26 of
-remainder), against an SLVT share of 23.4% and a limit of 35%.
+where the top's SL port registers take 55 to 61 ps into 1.8 to 2.8 fF. Its
+SL twin alone gives only 7.3 ps in the tile's own timing (+23.5 ps),
+because the path then starts at u_fma.s2_zero_count[0], already an
+SDFHx3_SL, and runs through the same logic. The chain of four AO32x1 in R
+and L (``_12135_`` to ``_12143_``, 204.6 ps) with its INV and AND2 is what
+these paths share. With that chain in SL as well, the what-if gives
++28.6 ps in flat timing and +37.7 ps in the tile, where the next class is
+ir_operand_b[26] to s1_limit[4]. The carries and rebuffer2316 then no
+longer bind.
+
+The same change covers the divider's remainder path (+20.5 ps), whose
+launching and capturing flops are SDFHx1_R with 95.1 ps of clock-to-output
+and 36.3 ps of setup, with nine FAx1_L carries between them. The flops go
+SL by extending the tile's ``input_registers`` pattern to
+``^(ir_|s2_magnitude\[|remainder\[)`` in ``flow/tile/settings.tcl``. The
+six chain cells keep their names while the RTL is frozen, and a swap by
+name after the tile's detailed route (as the top's routed ECO does) needs
+no new wires, since each SL twin has the same footprint and pins. The 110
+cells a tile add 1.0% to an SLVT share of 23.4%, against a limit of 35%.
+The hold of the scan shift paths that the new SL flops launch falls from
++9.5 ps to +2.4 ps at FF, still above 0.
 
 Hold at FF in flat timing is the scan shift paths of the tiles (+9.5 ps in
 every tile) and of the arbiters (+7.9 ps). There are 16,113 endpoints below
@@ -276,7 +314,9 @@ every tile) and of the arbiters (+7.9 ps). There are 16,113 endpoints below
 6 Not Checked
 -------------
 
-* No proposed change was applied, placed or timed.
+* No proposed change was applied in the flow. The what-ifs swapped cells in
+  place, with no placement, legalization or repair after them, and the
+  buffer tree and clock changes of 5.2 were not timed.
 * Sign-off's timer was not run on these listings. The tile and the top read
   as their flow reads them and give +1.1 ps and +37.2 ps, where sign-off
   gives +1.75 ps and +42.0 ps.
