@@ -42,7 +42,8 @@ cross         whether the path passes a tile boundary
 The script fails when an input is missing, when the session ends without
 its verdict line or when a listing has fewer than 20 paths. It was seen to
 fail once with a missing tile SPEF (``PATHS-ERROR tile: PATHS_SPEF names no
-readable file``, make exit 2).
+readable file``, make exit 2), and once with a what-if pattern that matches
+no cell (``PATHS-ERROR top: the top patterns swap no cell``, make exit 2).
 
 2 Path Classes
 --------------
