@@ -293,8 +293,10 @@ SDFHx3_SL, and runs through the same logic. The chain of four AO32x1 in R
 and L (``_12135_`` to ``_12143_``, 204.6 ps) with its INV and AND2 is what
 these paths share. With that chain in SL as well, the what-if gives
 +28.6 ps in flat timing and +37.7 ps in the tile, where the next class is
-ir_operand_b[26] to s1_limit[4]. The carries and rebuffer2316 then no
-longer bind.
+ir_operand_b[26] to s1_limit[4]. In flat timing the exponent path still
+binds, from s2_zero_count[0], in the five tiles where the router's timer
+adds its delay on ``_12637_``. The carries and rebuffer2316 no longer bind
+in the tile.
 
 The same change covers the divider's remainder path (+20.5 ps), whose
 launching and capturing flops are SDFHx1_R with 95.1 ps of clock-to-output
