@@ -5,7 +5,7 @@
 # ----------------------------------------------------------------------------
 # Arguments
 # ----------------------------------------------------------------------------
-array set option {-top "" -out "" -sdc "" -include "" -blackbox "" -blackbox_lib ""}
+array set option {-top "" -out "" -sdc "" -include "" -blackbox "" -blackbox_lib "" -parameter ""}
 set files {}
 while {[llength $argv]} {
     set word [lindex $argv 0]
@@ -50,11 +50,14 @@ set_design_rules -same_polarity
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
+set read_options [list -top $top -include $option(-include)]
 if {$option(-blackbox) ne ""} {
-    read_rtl -top $top -include $option(-include) -blackbox $option(-blackbox) {*}$files
-} else {
-    read_rtl -top $top -include $option(-include) {*}$files
+    lappend read_options -blackbox $option(-blackbox)
 }
+foreach parameter $option(-parameter) {
+    lappend read_options -parameter $parameter
+}
+read_rtl {*}$read_options {*}$files
 link_design $top
 read_sdc -read_dir /opt/signoff $option(-sdc)
 

@@ -18,9 +18,9 @@ tools-check:
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-# $(call synthesize,TOP,OUT_DIR,SDC,INCLUDE_DIR,FILES[,BLACKBOX,BLACKBOX_LIB])
+# $(call synthesize,TOP,OUT_DIR,SDC,INCLUDE_DIR,FILES[,BLACKBOX,BLACKBOX_LIB[,PARAMETER]])
 synthesize = gatesyn tools/synth.tcl -top $(1) -out $(2) -sdc $(3) -include $(4) \
-             $(if $(6),-blackbox $(6) -blackbox_lib $(7)) $(5)
+             $(if $(6),-blackbox $(6) -blackbox_lib $(7)) $(if $(8),-parameter $(8)) $(5)
 
 # ----------------------------------------------------------------------------
 # Place and route
@@ -32,8 +32,8 @@ layout = LAYOUT_HOOKS=tools/hooks laypnr -threads $(THREADS) -no_splash -exit $(
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
-# $(call simulate,TOP,FILES,INCLUDE_DIRS,PLUSARGS,LOG)
-simulate = poppy sim --threads $(THREADS) --top $(1) $(addprefix -I,$(3)) \
+# $(call simulate,TOP,FILES,INCLUDE_DIRS,PLUSARGS,LOG[,DEFINES])
+simulate = poppy sim --threads $(THREADS) --top $(1) $(addprefix -I,$(3)) $(addprefix -D,$(6)) \
            -y tb/cells +libext+.v $(2) $(4) > $(5) 2>&1
 
 # ----------------------------------------------------------------------------
