@@ -14,10 +14,10 @@ function automatic void stall_feed(int group, int victim_port, int target, int f
   int victim = group * PORTS + victim_port;
   int phase = cycle % 24;
   if (source_count[victim] < 2) begin
-    if (phase < 4)
+    if (phase < TILES_PER_GROUP)
       push_vector(victim, SET_DIVSQRT, KIND_DIV, phase, 0, EXPECT_ANY);
     else
-      push_vector(victim, SET_FMA, KIND_MAIN, cycle % 4, 0, EXPECT_ANY);
+      push_vector(victim, SET_FMA, KIND_MAIN, cycle % TILES_PER_GROUP, 0, EXPECT_ANY);
   end
   for (int port = filler_first; port < filler_first + 3; port++)
     feed(group * PORTS + port, filler_set < 0 ? random_below(3) : filler_set, KIND_MAIN, target, 2);
@@ -86,11 +86,12 @@ task automatic measure_divider();
   int start = cycle + 2;
   int latency;
   for (int tile = 0; tile < tile_total; tile++)
-    push_vector((tile / 4) * PORTS + tile % 4, SET_DIVSQRT, KIND_DIV, tile % 4, start, EXPECT_ACCEPT);
+    if (tile_built(tile))
+      push_vector((tile / 4) * PORTS + tile % 4, SET_DIVSQRT, KIND_DIV, tile % 4, start, EXPECT_ACCEPT);
   drain(200);
   latency = last_latency[0];
   for (int tile = 1; tile < tile_total; tile++)
-    if (last_latency[(tile / 4) * PORTS + tile % 4] != latency)
+    if (tile_built(tile) && last_latency[(tile / 4) * PORTS + tile % 4] != latency)
       fail($sformatf("a lone divide took %0d cycles on tile 0 and %0d on tile %0d",
                      latency, last_latency[(tile / 4) * PORTS + tile % 4], tile));
   $display("a lone divide returns after %0d cycles", latency);
@@ -205,7 +206,7 @@ task automatic run_collide();
   for (int phase = 0; phase < 3; phase++) begin
     clear_strict();
     for (int group = 0; group < group_total; group++)
-      strict_tile[group * 4 + (group + phase) % 4] = phase < 2;
+      strict_tile[group_tile(group, (group + phase) % 4)] = phase < 2;
     for (int core = 0; core < core_total; core++) begin
       core_rate[core]    = phase == 1 ? 60 + random_below(41) : 100;
       replay_delay[core] = phase == 1 ? random_below(4) : 0;
@@ -259,7 +260,7 @@ task automatic run_writeback();
     wait_check[cores[i]] = 1'b0;
   $display("longest wait of a head for cores 5, 13, 22 and 31: %0d cycles", longest_head_wait);
   if (longest_head_wait < HEAD_WAIT)
-    fail($sformatf("heads waited %0d cycles at most, so four heads never met", longest_head_wait));
+    fail($sformatf("heads waited %0d cycles at most, so %0d heads never met", longest_head_wait, HEAD_WAIT));
   longest_head_wait = 0;
 
   // Core 0 with the configuration response as a fifth source
@@ -347,8 +348,8 @@ task automatic run_divmix();
     tick();
   end
   for (int g = 0; g < 2; g++)
-    if (stall_cycles[groups[g] * 4 + 2] == 0)
-      fail($sformatf("tile %0d never refused a request, so the stall was not reached", groups[g] * 4 + 2));
+    if (stall_cycles[group_tile(groups[g], 2)] == 0)
+      unreached($sformatf("tile %0d never refused a request, so the stall was not reached", group_tile(groups[g], 2)));
   drain(2000);
 
   // Divides and square roots through every tile's divider
@@ -399,22 +400,24 @@ task automatic run_queue_stall();
     clear_stalls();
     repeat (350) begin
       for (int group = 0; group < group_total; group++) begin
-        stall_feed(group, 7, (group + phase) % 4, 1, phase < 4 ? SET_DIRECTED : -1);
+        stall_feed(group, 7, (group + phase) % TILES_PER_GROUP, 1, phase < 4 ? SET_DIRECTED : -1);
         if (cycle % 9 == group && source_count[group * PORTS + 5] == 0)
-          push_vector(group * PORTS + 5, SET_DIVSQRT, KIND_DIV, (group + phase) % 4, 0, EXPECT_ANY);
+          push_vector(group * PORTS + 5, SET_DIVSQRT, KIND_DIV, (group + phase) % TILES_PER_GROUP, 0, EXPECT_ANY);
       end
       tick();
     end
     for (int group = 0; group < group_total; group++) begin
-      target = group * 4 + (group + phase) % 4;
+      target = group_tile(group, (group + phase) % TILES_PER_GROUP);
       stalled[target] += stall_cycles[target];
     end
     drain(2000);
   end
   for (int tile = 0; tile < tile_total; tile++) begin
+    if (!tile_built(tile))
+      continue;
     $display("tile %0d refused every request in %0d cycles", tile, stalled[tile]);
     if (stalled[tile] == 0)
-      fail($sformatf("tile %0d never stalled", tile));
+      unreached($sformatf("tile %0d never stalled", tile));
   end
 
   // Bursts that stall the pipe while it is full. The victim's divides go to
@@ -436,11 +439,16 @@ task automatic run_queue_stall();
         offset = 8 + burst % 6;
         burst++;
         for (int group = 0; group < group_total; group++) begin
-          target = (group + phase) % 4;
-          for (int i = 0; i < 3; i++)
-            push_vector(group * PORTS + 7, SET_DIVSQRT, KIND_DIV, (target + 1 + i) % 4, cycle + 1 + i, EXPECT_ANY);
+          target = (group + phase) % TILES_PER_GROUP;
+          for (int i = 0; i < TILES_PER_GROUP - 1; i++)
+            push_vector(group * PORTS + 7, SET_DIVSQRT, KIND_DIV, (target + 1 + i) % TILES_PER_GROUP, cycle + 1 + i,
+                        EXPECT_ANY);
           for (int i = 0; i < 4; i++)
             push_vector(group * PORTS + 7, SET_FMA, KIND_MAIN, target, cycle + offset + i, EXPECT_ANY);
+          if (TILES_PER_GROUP < 4)
+            for (int i = 0; i < 8; i++)
+              push_vector(group * PORTS + 7, SET_FMA, KIND_MAIN, (target + 1 + i % (TILES_PER_GROUP - 1)) % TILES_PER_GROUP,
+                          cycle + offset + 4 + i, EXPECT_ANY);
           if (burst % 2 == 0)
             push_vector(group * PORTS + 5, SET_DIVSQRT, KIND_DIV, target, cycle + offset - 6 + (burst / 6) % 4,
                         EXPECT_ANY);
@@ -448,21 +456,23 @@ task automatic run_queue_stall();
       end
       if (step < offset - 6 || step >= offset)
         for (int group = 0; group < group_total; group++)
-          for (int port = 1; port < 4; port++)
-            feed_mixed(group * PORTS + port, (group + phase) % 4, 1);
+          for (int port = 1; port < TILES_PER_GROUP; port++)
+            feed_mixed(group * PORTS + port, (group + phase) % TILES_PER_GROUP, 1);
       tick();
     end
     drain(2000);
   end
   for (int tile = 0; tile < tile_total; tile++) begin
+    if (!tile_built(tile))
+      continue;
     $display("tile %0d: %0d requests checked against the ready rules, %0d with the queue full and S4 empty, %0d holds of a full pipe, %0d refused for a waiting quotient alone",
              tile, ready_checks[tile], full_idle_grants[tile], full_holds[tile], quotient_closes[tile]);
     if (full_idle_grants[tile] == 0)
-      fail($sformatf("tile %0d never took a request with its queue full and S4 empty", tile));
+      unreached($sformatf("tile %0d never took a request with its queue full and S4 empty", tile));
     if (full_holds[tile] == 0)
-      fail($sformatf("tile %0d never held with S2, S1 and its input register loaded", tile));
+      unreached($sformatf("tile %0d never held with S2, S1 and its input register loaded", tile));
     if (quotient_closes[tile] == 0)
-      fail($sformatf("tile %0d never refused a request for a waiting quotient alone", tile));
+      unreached($sformatf("tile %0d never refused a request for a waiting quotient alone", tile));
   end
 endtask
 
@@ -528,7 +538,7 @@ task automatic run_fence();
   for (int variant = 0; variant < 3; variant++) begin
     start = cycle + 6;
     push_vector(20, SET_DIVSQRT, KIND_DIV, 2, start, EXPECT_ACCEPT);
-    push_custom(0, cfg_fence_op(16'h0400), start + 1, EXPECT_ACCEPT);
+    push_custom(0, cfg_fence_op(16'h0001 << group_tile(2, 2)), start + 1, EXPECT_ACCEPT);
     push_custom(0, cfg_fence_op(16'h0000), start + 3 + variant * 3, EXPECT_ANY);
     push_custom(0, cfg_read_op(2, 0), start + 14, EXPECT_ANY);
     for (int op = 0; op < 40; op++)
@@ -541,7 +551,7 @@ task automatic run_fence();
   for (int variant = 0; variant < 2; variant++) begin
     start = cycle + 4;
     for (int step = 0; step < 4; step++) begin
-      push_custom(0, cfg_fence_op(step % 2 == 0 ? 16'h0040 : 16'h0000), start + step, EXPECT_ANY);
+      push_custom(0, cfg_fence_op(step % 2 == 0 ? 16'h0001 << group_tile(1, 2) : 16'h0000), start + step, EXPECT_ANY);
       if (variant == 1)
         push_custom(0, cfg_read_op(2, 0), start + step, EXPECT_ANY);
     end
@@ -568,7 +578,7 @@ task automatic run_fence();
   for (int round = 0; round < 4; round++) begin
     mask = '0;
     for (int group = 0; group < group_total; group++)
-      mask[group * 4 + (group + round + 1) % 4] = 1'b1;
+      mask[group_tile(group, (group + round + 1) % 4)] = 1'b1;
     start = cycle + 120;
     push_custom(0, cfg_fence_op(mask), start, EXPECT_ACCEPT);
     for (int read = 0; read < 8; read++)
@@ -793,7 +803,7 @@ task automatic run_arbiter_fairness();
   for (int group = 0; group < group_total; group++) begin
     bound[group] = (streamer_count[group] + period[group] - 1) / period[group];
     replay_delay[replayer[group]] = period[group] - 2;
-    strict_tile[group * 5] = 1'b1;
+    strict_tile[group_tile(group, group)] = 1'b1;
     max_nacks[replayer[group]] = 0;
   end
   repeat (600) begin
@@ -857,7 +867,7 @@ task automatic run_workload();
   if (latency != FMA_LATENCY)
     fail($sformatf("uncontended FMA latency %0d, expected %0d", latency, FMA_LATENCY));
 
-  // Four cores a group, each streaming to its own tile
+  // One core for each built tile, streaming to it alone
   for (int tile = 0; tile < tile_total; tile++)
     streamer[tile] = (tile / 4) * PORTS + (tile % 4) * 2 + (tile / 4) % 2;
   window_first = cycle + 40;
@@ -865,7 +875,8 @@ task automatic run_workload();
   grants_in_window = 0;
   while (cycle <= window_last) begin
     for (int tile = 0; tile < tile_total; tile++)
-      feed(streamer[tile], SET_FMA, KIND_MAIN, tile % 4, 2);
+      if (tile_built(tile))
+        feed(streamer[tile], SET_FMA, KIND_MAIN, tile % 4, 2);
     tick();
   end
   drain(200);
@@ -873,8 +884,8 @@ task automatic run_workload();
   $display("FIGURE fma_per_cycle %.3f", rate);
   $display("FIGURE fma_latency_cycles %0d", latency);
   $display("FIGURE ack_offset_cycles %0d", offset);
-  if (rate < 16.0)
-    fail($sformatf("sustained rate %.3f FMAs a cycle, under 16", rate));
+  if (rate < real'(FMA_PER_CYCLE))
+    fail($sformatf("sustained rate %.3f FMAs a cycle, under %0d", rate, FMA_PER_CYCLE));
   strict_latency = 1'b0;
   clear_strict();
 endtask

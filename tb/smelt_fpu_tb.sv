@@ -14,15 +14,23 @@ module smelt_fpu_tb;
   localparam int PORTS           = 8;
   localparam int GROUPS          = 4;
   localparam int TILES           = 16;
+`ifdef SMELT_TILES_PER_GROUP
+  localparam int TILES_PER_GROUP = `SMELT_TILES_PER_GROUP;
+`else
   localparam int TILES_PER_GROUP = 4;
+`endif
   localparam int TAGS            = 32;
+  localparam int FMA_PER_CYCLE   = GROUPS * TILES_PER_GROUP;
+
+  // Tiles 4g+t with t at or above TILES_PER_GROUP are not built
+  localparam logic [15:0] MISSING_TILES = {GROUPS{4'b1111 << TILES_PER_GROUP}};
 
   localparam int DECISION_OFFSET = 2;
   localparam int DECISION_LIMIT  = 4;
   localparam int FMA_LATENCY     = 8;
   localparam int LATENCY_LIMIT   = 14;
-  localparam int HEAD_WAIT       = 4;
-  localparam int HEAD_WAIT_CORE0 = 5;
+  localparam int HEAD_WAIT       = TILES_PER_GROUP;
+  localparam int HEAD_WAIT_CORE0 = TILES_PER_GROUP + 1;
   localparam int CFG_LOAD_EDGE   = 8;
   localparam int CFG_LATENCY     = CFG_LOAD_EDGE + 1;
   localparam int CFG_LATENCY_MAX = CFG_LOAD_EDGE + HEAD_WAIT_CORE0;
@@ -115,7 +123,13 @@ module smelt_fpu_tb;
   wire  [CORES*5-1:0]   res_flags;
   wire  [CORES*5-1:0]   res_tag;
 
+`ifdef SMELT_TILES_PER_GROUP
+  smelt_fpu #(
+    .TILES_PER_GROUP (TILES_PER_GROUP)
+  ) dut (
+`else
   smelt_fpu dut (
+`endif
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .scan_en       (scan_en),
@@ -311,6 +325,16 @@ module smelt_fpu_tb;
       $display("ERROR [%s] cycle %0d: %s", test_name, cycle, message);
   endfunction
 
+  // With two tiles a group a head waits at most one cycle for its core, and
+  // the stall traffic of divmix and queue_stall no longer fills a queue
+  // behind it. Those corners are reported there instead of failing.
+  function automatic void unreached(string message);
+    if (TILES_PER_GROUP == 2)
+      $display("NOT REACHED [%s]: %s", test_name, message);
+    else
+      fail(message);
+  endfunction
+
   function automatic bit is_cfg(int core, logic [4:0] opcode);
     return core == 0 && (opcode == OP_CFG_FENCE || opcode == OP_CFG_READ);
   endfunction
@@ -325,6 +349,15 @@ module smelt_fpu_tb;
 
   function automatic int tile_of(int core, logic [1:0] tile);
     return group_of(core) * 4 + (int'(tile) % TILES_PER_GROUP);
+  endfunction
+
+  // Tile that a req_tile code names in a group
+  function automatic int group_tile(int group, int tile);
+    return group * 4 + tile % TILES_PER_GROUP;
+  endfunction
+
+  function automatic bit tile_built(int tile);
+    return !MISSING_TILES[tile];
   endfunction
 
   function automatic int popcount8(logic [7:0] bits);
@@ -597,8 +630,8 @@ module smelt_fpu_tb;
     fence_mask = '0;
     mask_seen  = '0;
     fence_req   = '0;
-    fenced      = '0;
-    fenced_seen = '0;
+    fenced      = MISSING_TILES;
+    fenced_seen = MISSING_TILES;
     tile_empty  = '1;
     for (int i = 0; i < HISTORY; i++)
       mask_history[i] = '0;
@@ -1035,12 +1068,13 @@ module smelt_fpu_tb;
       fence_mask  = '0;
       mask_seen   = '0;
       fence_req   = '0;
-      fenced      = '0;
-      fenced_seen = '0;
+      fenced      = MISSING_TILES;
+      fenced_seen = MISSING_TILES;
     end else begin
       mask_seen   = mask_history[(cycle + HISTORY - 2) % HISTORY];
       fence_req   = (request_before & ~(fenced_before & ~seen_before)) | (~request_before & seen_before & ~fenced_before);
-      fenced      = request_before & empty_before;
+      fence_req  &= ~MISSING_TILES;
+      fenced      = (request_before & empty_before) | MISSING_TILES;
       fenced_seen = fenced_before;
     end
     for (int tile = 0; tile < TILES; tile++)
