@@ -226,6 +226,33 @@ bench: $(TOP_RTL) tb/smelt_fpu_tb.sv
 	    if tail -1 $$log | grep -q '^BENCH PASS'; then echo "PASS $$run"; else echo "FAIL $$run ($$log)"; status=1; fi; \
 	done; exit $$status
 
+# Every run again at TILES_PER_GROUP of 2 and 3, each entry SIZE:FMA_PER_CYCLE.
+# A run fails unless its log ends in BENCH PASS, and the workload's figure
+# must equal the entry's. Corners that the bench reports as not reached are
+# listed, and do not fail.
+BENCH_SIZES ?= 2:8.000 3:12.000
+
+.PHONY: bench-sizes
+bench-sizes: $(TOP_RTL) tb/smelt_fpu_tb.sv tb/smelt_fpu_runs.svh
+	@mkdir -p $(BENCH)/sizes
+	@status=0; for entry in $(BENCH_SIZES); do \
+	    size=$${entry%%:*}; expected=$${entry#*:}; \
+	    for run in $(BENCH_RUNS); do \
+	        log=$(BENCH)/sizes/$${size}_$$(echo $$run | tr -d '+' | tr '=,' '_-').log; \
+	        $(call simulate,smelt_fpu_tb,$(TOP_RTL) tb/smelt_fpu_tb.sv,rtl tb,$$(echo $$run | tr ',' ' '),$$log,SMELT_TILES_PER_GROUP=$$size); \
+	        if tail -1 $$log | grep -q '^BENCH PASS'; then echo "PASS $$size $$run"; \
+	        else echo "FAIL $$size $$run ($$log)"; status=1; fi; \
+	        grep '^NOT REACHED' $$log | sed "s/^/  $$size /"; \
+	        if [ "$$run" = "+test=workload" ]; then \
+	            figure=$$(sed -n 's/^FIGURE fma_per_cycle //p' $$log); \
+	            if [ "$$figure" = "$$expected" ]; then echo "PASS $$size fma_per_cycle $$figure"; \
+	            else echo "FAIL $$size fma_per_cycle '$$figure', expected $$expected"; status=1; fi; \
+	        fi; \
+	    done; \
+	    case " $(BENCH_RUNS) " in *" +test=workload "*) ;; \
+	        *) echo "FAIL $$size: no workload run, so fma_per_cycle is unchecked"; status=1;; esac; \
+	done; exit $$status
+
 # ----------------------------------------------------------------------------
 # Protocol model
 # ----------------------------------------------------------------------------
@@ -504,10 +531,12 @@ ci:
 
 # The tile's testbench is the top's, bound to one tile instance, so the
 # top's bench and mutants cover it and the tile's run adds only its design
-# and its own coverage.
+# and its own coverage. Sign-off runs the bench at 4 tiles a group, and
+# bench-sizes at 2 and 3.
 ci-function:
 	$(SIGNOFF) signoff/fpu_tile.toml --only lock,design,coverage --out build/signoff/ci_fpu_tile_function
 	$(SIGNOFF) signoff/smelt_fpu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_smelt_fpu_function
+	@$(MAKE) --no-print-directory bench-sizes
 
 ci-flow-tile: final-tile views-tile
 ci-flow-top: $(TOP_CI_TARGET)
