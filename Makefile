@@ -212,6 +212,29 @@ top_routed = $(filter %route %final,$(TOP_LAST_STAGE))
 TOP_CHECKS := $(shell sed -n 's/^\(check-[a-z-]*-top\):.*/\1/p' flow/top/top.mk 2>/dev/null)
 
 # ----------------------------------------------------------------------------
+# Counts at other sizes
+# ----------------------------------------------------------------------------
+# Both levels are synthesized once more in build/sizes, the top at each
+# TILES_PER_GROUP of SYNTH_SIZES against the tile's own views. Nothing
+# downstream reads these netlists.
+SIZES       := build/sizes
+SYNTH_SIZES ?= 2 4
+
+$(SIZES)/fpu_tile/1_synth.v: $(TILE_RTL) $(HEADERS) tools/synth.tcl $(TILE_SDC)
+	@mkdir -p $(@D)/logs
+	$(call timed,$(call synthesize,fpu_tile,$(@D),$(TILE_SDC),rtl,$(TILE_RTL)) > $(@D)/logs/1_synth.log 2>&1,1_synth,$(@D)/logs/1_synth.log)
+
+$(SIZES)/smelt_fpu_%/1_synth.v: $(TOP_RTL) $(HEADERS) tools/synth.tcl $(TOP_SDC) $(TILE_LIB)
+	@mkdir -p $(@D)/logs
+	$(call timed,$(call synthesize,smelt_fpu,$(@D),$(TOP_SDC),rtl,$(TOP_RTL),fpu_tile,$(TILE_LIB),TILES_PER_GROUP=$*) > $(@D)/logs/1_synth.log 2>&1,1_synth,$(@D)/logs/1_synth.log)
+
+.PHONY: synth-sizes
+synth-sizes: $(SIZES)/fpu_tile/1_synth.v $(foreach size,$(SYNTH_SIZES),$(SIZES)/smelt_fpu_$(size)/1_synth.v)
+	@for netlist in $^; do \
+	    echo "$$netlist: $$(awk '/ cells$$/ {print $$1; exit}' $$(dirname $$netlist)/reports/1_synth_cells.rpt) cells"; \
+	done
+
+# ----------------------------------------------------------------------------
 # Testbench
 # ----------------------------------------------------------------------------
 BENCH      := build/bench
