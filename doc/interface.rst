@@ -17,7 +17,8 @@ edge. Cycle k is the clock period that follows edge k. A request presented in
 cycle 0 is sampled at edge 1.
 
 The number of tiles in a group is the parameter ``TILES_PER_GROUP`` (default 4,
-accepted 2 to 4). Tiles keep the numbers 4g+t at every size.
+accepted 2 to 4). Tiles keep the numbers 4g+t at every size. Section 16 gives
+what changes at 2 and 3.
 
 2 Top Ports
 ===========
@@ -253,7 +254,8 @@ result is registered into the core's result port, and the tile's head is
 popped at the same edge.
 
 A head that names a core is taken within four cycles of its first appearance,
-and within five for core 0. Results of one core from different tiles can
+and within five for core 0. With fewer tiles a group the bounds are shorter
+(section 16). Results of one core from different tiles can
 therefore come in any order, and so can results from one tile to different
 cores. Results of one tile to one core come in the order they left the tile's
 queue, which is not the order of issue once the divider is used.
@@ -302,7 +304,7 @@ NACKed, and core 0 replays it like any request. The response register is
 loaded at edge 8 of the packet and competes with core 0's tile heads in core
 0's writeback (section 7). It is shown on core 0's result port with the
 packet's tag, res_flags zero and res_valid high, in cycle 9 when uncontended
-and in cycle 13 at the latest. Busy clears at the edge at which the writeback
+and in cycle 13 at the latest (section 16 with fewer tiles a group). Busy clears at the edge at which the writeback
 takes the response, so the next packet can be accepted if it is presented in
 the cycle in which the response is taken or later (cycle 8 at the earliest).
 
@@ -537,3 +539,29 @@ specification:
 - A result never comes before its own decision (section 5).
 - Core 0 keeps a tag free for configuration packets while a fence is set
   (section 14).
+
+16 Builds with Fewer Tiles
+==========================
+
+At a TILES_PER_GROUP of 2 or 3, group g has only tiles 4g to
+4g+TILES_PER_GROUP-1. Every core still uses all four req_tile codes, and each
+code names the tile given by the modulo. Each core's writeback arbiter then
+has TILES_PER_GROUP tile heads to serve, which shortens the bounds of sections
+7 and 8.2. The figures by size are given in the following table.
+
+============================== ================ ================ ================
+Item                           2 tiles a group  3 tiles a group  4 tiles a group
+============================== ================ ================ ================
+Tiles built in group g         4g, 4g+1         4g to 4g+2       4g to 4g+3
+Tile named by req_tile 0 to 3  4g + 0, 1, 0, 1  4g + 0, 1, 2, 0  4g + 0, 1, 2, 3
+Peak FMAs a cycle              8                12               16
+Head taken within              2 cycles         3 cycles         4 cycles
+Head of core 0 taken within    3 cycles         4 cycles         5 cycles
+Latest configuration response  cycle 11         cycle 12         cycle 13
+============================== ================ ================ ================
+
+A tile that is not built reads as fenced in the status word in every cycle,
+reset included, and its accept and NACK counters read zero (section 8.1). No
+request is ever folded onto it. Its fence mask bit is written by CFG_FENCE and
+read back in the status word like any other bit, and has no other effect.
+Every other rule of this specification holds unchanged.
