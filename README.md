@@ -79,8 +79,12 @@ Open:
   clocked on the wrong edge), which changes `out_data` and `out_flags` only
   while `out_valid` is low, where the interface leaves them undefined (seen
   in a lockstep run of all 16 tiles over all 12 runs, not proved).
-- No run covers TILES_PER_GROUP of 2 or 3, because the bench does not
-  override parameters.
+- TILES_PER_GROUP of 2 and 3 is checked in the simulator only: all twelve
+  bench runs pass at both sizes (`make bench-sizes`, in CI), and synthesis
+  at 2 gives 47.8% fewer cells than at 4 (`runs/r09_tiles_per_group.rst`).
+  No layout or sign-off ran at 2 or 3, and at 2 the bench does not reach
+  its stall corners of a held full pipe and a refusal for a waiting
+  quotient, which it lists as not reached.
 - The bench measures the divider's count once and expects every divide to
   take it, which the interface implies but does not state.
 - The stage-report procedures of `flow/tile/load.tcl` and
@@ -146,7 +150,8 @@ The test command, which CI runs on a clean clone, is:
     make ci
 
 On a clean clone of commit `4b1ea7e` it passed in 2,789 s (46 minutes). It runs the sign-off command on the sources (lock, design, bench,
-coverage and mutants), the flow of both levels at full size to routed GDS,
+coverage and mutants), the testbench at TILES_PER_GROUP of 2 and 3 in the
+simulator (`make bench-sizes`), the flow of both levels at full size to routed GDS,
 the equivalence check of the last netlist of each level against the RTL,
 the early sign-off on each level's placed DEF, the floorplan and scan
 checks, the four-state reset check and a gate on the flow's reports against
