@@ -79,12 +79,12 @@ Open:
   clocked on the wrong edge), which changes `out_data` and `out_flags` only
   while `out_valid` is low, where the interface leaves them undefined (seen
   in a lockstep run of all 16 tiles over all 12 runs, not proved).
-- TILES_PER_GROUP of 2 and 3 is checked in the simulator only: all twelve
-  bench runs pass at both sizes (`make bench-sizes`, in CI), and synthesis
-  at 2 gives 47.8% fewer cells than at 4 (`runs/r09_tiles_per_group.rst`).
-  No layout or sign-off ran at 2 or 3, and at 2 the bench does not reach
-  its stall corners of a held full pipe and a refusal for a waiting
-  quotient, which it lists as not reached.
+- At TILES_PER_GROUP of 2 and 3 all twelve bench runs pass in the
+  simulator (`make bench-sizes`, in CI), and synthesis at 2 gives 47.8%
+  fewer cells than at 4 (`runs/r09_tiles_per_group.rst`). No layout or
+  sign-off ran at either size. At 2 the bench does not reach its stall
+  corners of a held full pipe and a refusal for a waiting quotient, and
+  lists them as not reached.
 - The bench measures the divider's count once and expects every divide to
   take it, which the interface implies but does not state.
 - The stage-report procedures of `flow/tile/load.tcl` and
