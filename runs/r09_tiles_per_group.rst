@@ -65,7 +65,9 @@ warnings. Sign-off's bench at 4 passed on 1339acf (``--only
 lock,design,bench``): design 14 of 14, bench 15 of 15 in 208 s, with
 bench_fma_per_cycle=16. Its lock check was not applicable in the clone
 where it ran, which has no lock beside it. All 24 runs of ``make
-bench-sizes`` take about 30 s.
+bench-sizes`` take about 30 s. The twelve runs at 2 were also built once by
+hand in Verilator, as sign-off builds the bench, and gave the same counts
+and verdicts as the simulator. That build is not part of CI.
 
 The workload's figures by size are given in the following table, from
 ``make bench-sizes`` and the bench at 4.
