@@ -69,6 +69,12 @@ bench-sizes`` take about 30 s. The twelve runs at 2 were also built once by
 hand in Verilator, as sign-off builds the bench, and gave the same counts
 and verdicts as the simulator. That build is not part of CI.
 
+CI's first two steps (``CI_STEPS="tools function" make ci``) passed at
+commit f304be5 in 1,383 s. That takes in sign-off's design, bench, coverage
+and mutant checks at 4, which left the same two mutant survivors as before
+(5 and 13), and then ``make bench-sizes`` with 24 runs passed and the 18
+corners listed.
+
 The workload's figures by size are given in the following table, from
 ``make bench-sizes`` and the bench at 4.
 
