@@ -167,12 +167,12 @@ before any layout repair.
   a head waits at most one cycle, and none of several burst timings tried
   filled a queue behind one. Whether traffic exists that reaches them at 2
   is not known. At 3 every corner is reached and checked as at 4.
-- In the first workload at 2, one request of core 0 was NACKed 753 times
-  in a row while the core's other requests were accepted. The bench's
-  strict arbiter model agreed with every grant, so the arbiter followed
-  the round-robin rule. The decision comes two cycles after a request, so
-  a streaming core replays every other cycle and sends a new op in
-  between. With two such cores on one tile the round robin alternates
-  between them, and here the replay fell in the other core's cycle every
-  time. The rule bounds the NACKs of a core, not of one request. This can
-  happen at any size when two cores stream to one tile, and is left open.
+- In the first workload at 2, each of the sixteen streaming cores had one
+  request NACKed 753 times in a row while its other requests were
+  accepted. The bench's strict arbiter model agreed with every grant, so
+  the arbiter followed the round-robin rule. The decision comes two cycles
+  after a request, so a streaming core replays every other cycle and sends
+  a new op in between. The two cores on each tile fell into step, each
+  winning with its new ops and losing with its replay. The rule bounds the
+  NACKs of a core, not of one request. This can happen at any size when two
+  cores stream to one tile, and is left open.
