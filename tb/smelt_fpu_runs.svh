@@ -78,24 +78,87 @@ function automatic void feed_mixed(int core, int tile, int depth);
     push_index(core, SET_DIRECTED, class_vector(random_below(CLASSES)), tile, 0, EXPECT_ANY);
 endfunction
 
-// The divider's count is set by the implementation. A run that follows
-// quotients measures it first, with one divide alone on every tile and every
-// result port free, and from then on expects every divide to take that
-// count from its start to its finished quotient.
-task automatic measure_divider();
+// One divide alone on every tile, with every result port free, returns at
+// exactly the stated count.
+task automatic lone_divides();
   int start = cycle + 2;
-  int latency;
+  strict_divider = 1'b1;
   for (int tile = 0; tile < tile_total; tile++)
     if (tile_built(tile))
       push_vector((tile / 4) * PORTS + tile % 4, SET_DIVSQRT, KIND_DIV, tile % 4, start, EXPECT_ACCEPT);
   drain(200);
-  latency = last_latency[0];
-  for (int tile = 1; tile < tile_total; tile++)
-    if (tile_built(tile) && last_latency[(tile / 4) * PORTS + tile % 4] != latency)
-      fail($sformatf("a lone divide took %0d cycles on tile 0 and %0d on tile %0d",
-                     latency, last_latency[(tile / 4) * PORTS + tile % 4], tile));
-  $display("a lone divide returns after %0d cycles", latency);
-  divider_latency = latency;
+  strict_divider = 1'b0;
+  for (int tile = 0; tile < tile_total; tile++)
+    if (tile_built(tile) && last_latency[(tile / 4) * PORTS + tile % 4] != DIVIDER_LATENCY)
+      fail($sformatf("a lone divide took %0d cycles on tile %0d, expected %0d",
+                     last_latency[(tile / 4) * PORTS + tile % 4], tile, DIVIDER_LATENCY));
+  $display("a lone divide returns after %0d cycles on every tile", DIVIDER_LATENCY);
+endtask
+
+// Operand classes of the divider: 25 pairs of normal, subnormal, zero,
+// infinity and NaN for FDIV, then FSQRT of a positive normal, positive
+// subnormal, zero, negative finite value, +inf, -inf and NaN.
+localparam int DIVIDER_CLASSES = 32;
+
+function automatic int operand_class(logic [31:0] value);
+  if (value[30:23] == 8'hFF)
+    return value[22:0] == '0 ? 3 : 4;
+  if (value[30:23] == 8'h00)
+    return value[22:0] == '0 ? 2 : 1;
+  return 0;
+endfunction
+
+function automatic int divider_class(logic [151:0] word);
+  logic [4:0]  opcode = word[148:144];
+  logic [31:0] a      = word[135:104];
+  logic [31:0] b      = word[103:72];
+  int          kind;
+  if (!is_div(opcode, word[138:136]))
+    return -1;
+  if (opcode == OP_FDIV)
+    return operand_class(a) * 5 + operand_class(b);
+  kind = operand_class(a);
+  if (kind == 4)
+    return 31;
+  if (kind == 3)
+    return a[31] ? 30 : 29;
+  if (kind == 2)
+    return 27;
+  return a[31] ? 28 : 25 + kind;
+endfunction
+
+// One op of each class, alone on its tile and its core's port, returns at
+// exactly the stated count.
+task automatic divider_classes();
+  int first [DIVIDER_CLASSES];
+  int kind;
+  int start;
+  int tile;
+  int built [$];
+  for (int i = 0; i < DIVIDER_CLASSES; i++)
+    first[i] = -1;
+  for (int i = 0; i < vector_count[SET_DIRECTED]; i++) begin
+    kind = divider_class(directed_vectors[i]);
+    if (kind >= 0 && first[kind] < 0)
+      first[kind] = i;
+  end
+  for (int i = 0; i < tile_total; i++)
+    if (tile_built(i))
+      built.push_back(i);
+  strict_divider = 1'b1;
+  for (int round = 0; round * built.size() < DIVIDER_CLASSES; round++) begin
+    start = cycle + 3;
+    for (int i = 0; i < built.size() && round * built.size() + i < DIVIDER_CLASSES; i++) begin
+      kind = round * built.size() + i;
+      tile = built[(i * 5) % built.size()];
+      if (first[kind] < 0)
+        fail($sformatf("directed vectors hold no divide or square root of class %0d", kind));
+      else
+        push_index((tile / 4) * PORTS + tile % 4 + 4 * (round % 2), SET_DIRECTED, first[kind], tile % 4, start + i, EXPECT_ACCEPT);
+    end
+    drain(300);
+  end
+  strict_divider = 1'b0;
 endtask
 
 function automatic void clear_strict();
@@ -202,7 +265,9 @@ task automatic run_collide();
   load_vectors(SET_FMA);
   load_vectors(SET_RANDOM);
   load_vectors(SET_DIVSQRT);
-  measure_divider();
+  lone_divides();
+  for (int count = 0; count <= PORTS; count++)
+    tile_meetings[count] = 0;
   for (int phase = 0; phase < 3; phase++) begin
     clear_strict();
     for (int group = 0; group < group_total; group++)
@@ -226,6 +291,13 @@ task automatic run_collide();
     drain(2000);
   end
   clear_strict();
+
+  // Every count of two to eight requests met on a tile under the exact winner
+  for (int count = 2; count <= PORTS; count++) begin
+    $display("%0d requests met on one tile in %0d cycles", count, tile_meetings[count]);
+    if (tile_meetings[count] == 0)
+      fail($sformatf("%0d requests never met on one tile", count));
+  end
 endtask
 
 // ============================================================================
@@ -242,7 +314,7 @@ task automatic run_writeback();
   load_vectors(SET_FMA);
   load_vectors(SET_DIVSQRT);
   set_cores(100, 0);
-  measure_divider();
+  lone_divides();
 
   for (int i = 0; i < 4; i++)
     wait_check[cores[i]] = 1'b1;
@@ -278,6 +350,82 @@ task automatic run_writeback();
   end
   wait_check[0] = 1'b0;
   $display("longest wait of a head for core 0: %0d cycles", longest_head_wait);
+
+  heads_meet();
+  twin_tags();
+endtask
+
+// A divide and an FMA to two tiles, timed so that both heads first name the
+// core in one cycle, and on core 0 the configuration response as well. The
+// port takes one of them a cycle from the next cycle on, in any order.
+task automatic heads_meet();
+  int cores [5] = '{5, 13, 22, 31, 0};
+  int start;
+  int tile;
+  int sources;
+  int seen;
+  int meet = DIVIDER_LATENCY - 1;
+  for (int round = 0; round < 4; round++) begin
+    start = cycle + 3;
+    return_total = 0;
+    log_returns = 1'b1;
+    for (int i = 0; i < 5; i++) begin
+      tile = (round + (cores[i] == 0 ? 2 : 0)) % 4;
+      push_vector(cores[i], SET_DIVSQRT, KIND_DIV, tile, start, EXPECT_ACCEPT);
+      if (cores[i] == 0)
+        push_custom(0, cfg_read_op(round % 3, random_below(TILES)), start + meet - CFG_LOAD_EDGE, EXPECT_ACCEPT);
+      push_vector(cores[i], SET_FMA, KIND_MAIN, (tile + 1) % 4, start + meet - (FMA_LATENCY - 1), EXPECT_ACCEPT);
+    end
+    drain(300);
+    log_returns = 1'b0;
+    for (int i = 0; i < 5; i++) begin
+      sources = cores[i] == 0 ? 3 : 2;
+      seen = 0;
+      for (int k = 0; k < return_total; k++)
+        if (return_core[k] == cores[i] && return_present[k] >= start) begin
+          if (return_cycle[k] <= start + meet || return_cycle[k] > start + meet + sources)
+            fail($sformatf("core %0d: result of the request of cycle %0d shown in cycle %0d, outside cycles %0d to %0d",
+                           cores[i], return_present[k], return_cycle[k], start + meet + 1, start + meet + sources));
+          else
+            seen |= 1 << (return_cycle[k] - start - meet - 1);
+        end
+      if (seen != (1 << sources) - 1)
+        fail($sformatf("core %0d: %0d heads met in cycle %0d but were shown in cycles %b after it",
+                       cores[i], sources, start + meet, seen));
+    end
+  end
+  $display("heads of two tiles, and on core 0 the configuration response, met in one cycle and left one a cycle");
+endtask
+
+// A core that breaks the tag rule. The block never compares tags, so two
+// ops in flight with one tag both run and both return with it: from one
+// tile in the order of its queue, from two tiles in either order.
+task automatic twin_tags();
+  int   cores [4] = '{5, 13, 22, 31};
+  int   start;
+  int   index;
+  op_t  op;
+  for (int round = 0; round < 6; round++) begin
+    start = cycle + 3;
+    for (int i = 0; i < 4; i++) begin
+      if (round >= 4) begin
+        index = next_vector(SET_DIVSQRT, cores[i], KIND_DIV);
+        push_index(cores[i], SET_DIVSQRT, index, round % 4, start, EXPECT_ACCEPT);
+        op = vector_op(vector_word(SET_FMA, next_vector(SET_FMA, cores[i], KIND_MAIN)), round % 4);
+      end else begin
+        index = next_vector(SET_FMA, cores[i], KIND_MAIN);
+        push_index(cores[i], SET_FMA, index, round % 4, start, EXPECT_ACCEPT);
+        if (round < 2)
+          op = vector_op(vector_word(SET_FMA, next_vector(SET_FMA, cores[i], KIND_MAIN)), round % 4);
+        else
+          op = vector_op(vector_word(SET_FMA, index), (round + 1) % 4);
+      end
+      op.twin = 1'b1;
+      push_custom(cores[i], op, start + 1, EXPECT_ACCEPT);
+    end
+    drain(300);
+  end
+  $display("ops that share a tag in flight both returned with it");
 endtask
 
 // ============================================================================
@@ -292,7 +440,8 @@ task automatic run_divmix();
   load_vectors(SET_RANDOM);
   load_vectors(SET_DIVSQRT);
   set_cores(100, 0);
-  measure_divider();
+  lone_divides();
+  divider_classes();
 
   // Mixed divide, square root and FMA in one tile
   repeat (300) begin
@@ -393,7 +542,7 @@ task automatic run_queue_stall();
   load_vectors(SET_RANDOM);
   load_vectors(SET_DIVSQRT);
   set_cores(100, 0);
-  measure_divider();
+  lone_divides();
   for (int tile = 0; tile < tile_total; tile++)
     stalled[tile] = 0;
   for (int phase = 0; phase < 8; phase++) begin
@@ -496,7 +645,7 @@ task automatic run_fence();
   load_vectors(SET_DIVSQRT);
   replay_age_limit   = 5000;
   accepted_age_limit = 800;
-  measure_divider();
+  lone_divides();
 
   // Fence and unfence in mid-traffic
   set_cores(40, 0);
@@ -596,6 +745,9 @@ task automatic run_fence();
     end
     drain(2000);
   end
+  $display("%0d replays met a fence and were NACKed", fence_replay_nacks);
+  if (fence_replay_nacks == 0)
+    fail("no replay met a fence");
 endtask
 
 // ============================================================================
@@ -716,6 +868,29 @@ task automatic reset_episode(int low_cycles, int core0_packet);
   drain(600);
 endtask
 
+// Divides still in the divider when core_rst_n falls are dropped. Divides
+// presented in the first cycle after the internal reset ends find the
+// divider ready and return at the stated count.
+task automatic reset_during_divide(int low_cycles);
+  int first_edge;
+  int margin = 14;
+  int low_edge = cycle + 1 + margin;
+  int open_cycle = low_edge + low_cycles + 2;
+  for (int group = 0; group < group_total; group++) begin
+    push_vector(group * PORTS + 1, SET_DIVSQRT, KIND_DIV, group, low_edge - 12, EXPECT_ACCEPT);
+    push_vector(group * PORTS + 2, SET_DIVSQRT, KIND_DIV, group, open_cycle, EXPECT_ACCEPT);
+  end
+  wait_cycles(margin);
+  strict_divider = 1'b1;
+  pulse_reset(low_cycles, first_edge);
+  if (first_edge != low_edge)
+    fail($sformatf("reset began at edge %0d, planned %0d", first_edge, low_edge));
+  drain(300);
+  strict_divider = 1'b0;
+  $display("divides dropped by a reset at edge %0d, and divides presented in cycle %0d returned after %0d cycles",
+           low_edge, open_cycle, DIVIDER_LATENCY);
+endtask
+
 task automatic run_reset();
   int first_edge;
   load_vectors(SET_DIRECTED);
@@ -723,7 +898,7 @@ task automatic run_reset();
   load_vectors(SET_FMA);
   load_vectors(SET_DIVSQRT);
   set_cores(100, 0);
-  measure_divider();
+  lone_divides();
 
   // Reset in mid-traffic with results in every queue
   repeat (250) begin
@@ -757,6 +932,9 @@ task automatic run_reset();
   push_custom(0, cfg_fence_op(16'h0000), 0, EXPECT_ANY);
   drain(300);
   reset_episode(5, 2);
+
+  reset_during_divide(RESET_MIN_LOW);
+  reset_during_divide(4);
 
   // A pulse under the minimum low time, then a full reset
   short_pulse_expected = 1'b1;

@@ -29,6 +29,7 @@ module smelt_fpu_tb;
   localparam int DECISION_LIMIT  = 4;
   localparam int FMA_LATENCY     = 8;
   localparam int LATENCY_LIMIT   = 14;
+  localparam int DIVIDER_LATENCY = 20;
   localparam int HEAD_WAIT       = TILES_PER_GROUP;
   localparam int HEAD_WAIT_CORE0 = TILES_PER_GROUP + 1;
   localparam int CFG_LOAD_EDGE   = 8;
@@ -85,6 +86,7 @@ module smelt_fpu_tb;
     logic [4:0]  flags;
     logic [1:0]  expect_decision;
     logic [31:0] not_before;
+    logic        twin;
   } op_t;
 
   // A source entry names a vector, the next vector of a kind, or an op built
@@ -185,6 +187,7 @@ module smelt_fpu_tb;
   bit          checks_on              = 1'b0;
   bit          checks_resume_on_reset = 1'b0;
   bit          strict_latency         = 1'b0;
+  bit          strict_divider         = 1'b0;
   int          accepted_age_limit     = 400;
   int          replay_age_limit       = 1500;
   logic [31:0] random_state           = 32'h5EED_1234;
@@ -228,6 +231,10 @@ module smelt_fpu_tb;
   int  slot_tile    [CORES][TAGS];
   int  slot_seq     [CORES][TAGS];
   bit  slot_flagged [CORES][TAGS];
+
+  // A twin is presented with the wire tag of another slot still in flight
+  int  slot_alias   [CORES][TAGS];
+  int  last_new_tag [CORES];
 
   // Presentations by cycle modulo 4
   bit  sent_valid [CORES][4];
@@ -280,11 +287,28 @@ module smelt_fpu_tb;
   int          quotient_closes  [TILES];
 
   // Divider of each tile and its quotients in the queue
-  int          divider_latency  = 0;
+  int          divider_latency  = DIVIDER_LATENCY;
   bit          divider_busy     [TILES];
+  int          divider_id       [TILES];
   int          divider_done     [TILES];
   int          divider_free     [TILES];
   int          quotients_queued [TILES];
+
+  // Order of each tile's queue, by slot (core * TAGS + slot). Stage 0 is the
+  // input register.
+  int          stage_id         [TILES][5];
+  int          tile_granted_id  [TILES];
+  int          queue_order      [TILES][8];
+  int          queue_count      [TILES];
+
+  // Meetings on one resource
+  int          tile_meetings    [PORTS + 1];
+  int          fence_replay_nacks = 0;
+  bit          log_returns      = 1'b0;
+  int          return_total     = 0;
+  int          return_core      [64];
+  int          return_present   [64];
+  int          return_cycle     [64];
 
   // Directed vectors by the state they leave in the pipe: multiply-adds
   // with a canonical NaN, a zero or subnormal, or another result, and
@@ -621,6 +645,11 @@ module smelt_fpu_tb;
       divider_done[tile]     = 0;
       divider_free[tile]     = 0;
       quotients_queued[tile] = 0;
+      divider_id[tile]       = -1;
+      tile_granted_id[tile]  = -1;
+      queue_count[tile]      = 0;
+      for (int stage = 0; stage < 5; stage++)
+        stage_id[tile][stage] = -1;
       for (int port = 0; port < PORTS; port++) begin
         main_seq_next[tile][port] = 0;
         main_seq_pop[tile][port]  = 0;
@@ -773,6 +802,14 @@ module smelt_fpu_tb;
     if (!blocked && eligible != '0 && granted == '0)
       stall_cycles[tile]++;
 
+    // Requests that meet on this tile, and replays that meet a fence
+    if (checks_on && strict_tile[tile] && !blocked && eligible != '0)
+      tile_meetings[popcount8(eligible)]++;
+    if (checks_on && blocked && !reset_arbitration)
+      for (int port = 0; port < PORTS; port++)
+        if (eligible[port] && slot_nacks[group * PORTS + port][sent_tag[group * PORTS + port][index]] > 0)
+          fence_replay_nacks++;
+
     // issue_ready and div_ready by the ready rules
     divide_ready = !ready_known[tile] || cycle - 1 >= divider_free[tile];
     expected = (arb_prev_div[tile] || !divide_ready) ? first_main : first_any;
@@ -813,6 +850,7 @@ module smelt_fpu_tb;
         grants_in_window++;
       core = group * PORTS + winner;
       tag  = sent_tag[core][index];
+      tile_granted_id[tile] = core * TAGS + tag;
       if (!divide[winner]) begin
         slot_seq[core][tag] = main_seq_next[tile][winner];
         main_seq_next[tile][winner]++;
@@ -902,6 +940,12 @@ module smelt_fpu_tb;
     op      = slot_op[core][tag];
     latency = cycle - slot_present[core][tag];
     last_latency[core] = latency;
+    if (log_returns && return_total < 64) begin
+      return_core[return_total]    = core;
+      return_present[return_total] = slot_present[core][tag];
+      return_cycle[return_total]   = cycle;
+      return_total++;
+    end
 
     if (is_cfg(core, op.opcode)) begin
       total_responses++;
@@ -910,6 +954,15 @@ module smelt_fpu_tb;
     end else begin
       total_results++;
       tile = slot_tile[core][tag];
+      pop_queue(tile, core, tag);
+      if (is_div(op.opcode, op.rm)) begin
+        if (latency < DIVIDER_LATENCY)
+          fail($sformatf("core %0d tag %0d divide or square root returned after %0d cycles, earlier than %0d",
+                         core, tag, latency, DIVIDER_LATENCY));
+        if (strict_divider && latency != DIVIDER_LATENCY)
+          fail($sformatf("core %0d tag %0d uncontended divide or square root (a %08h b %08h) returned after %0d cycles, expected %0d",
+                         core, tag, op.a, op.b, latency, DIVIDER_LATENCY));
+      end
       if (data !== op.result || flags !== op.flags)
         fail($sformatf("core %0d tag %0d tile %0d op %0d rm %0d a %08h b %08h c %08h: got %08h flags %05b, expected %08h flags %05b",
                        core, tag, tile, op.opcode, op.rm, op.a, op.b, op.c, data, flags, op.result, op.flags));
@@ -950,6 +1003,24 @@ module smelt_fpu_tb;
       tile_popped[tile]   = 1'b1;
     end
     slot_state[core][tag] = SLOT_FREE;
+    slot_alias[core][tag] = -1;
+  endfunction
+
+  // Slot of a result by its wire tag. Of two accepted twins, the one at the
+  // head of its tile's queue is taken.
+  function automatic int result_slot(int core, int tag_seen);
+    int found = -1;
+    int tile;
+    for (int slot = 0; slot < TAGS; slot++) begin
+      if (wire_tag(core, slot) != tag_seen || slot_state[core][slot] != SLOT_ACCEPTED)
+        continue;
+      tile = slot_tile[core][slot];
+      if (found < 0)
+        found = slot;
+      else if (occupancy_known[tile] && queue_count[tile] > 0 && queue_order[tile][0] == core * TAGS + slot)
+        found = slot;
+    end
+    return found < 0 ? tag_seen : found;
   endfunction
 
   function automatic void check_results();
@@ -970,7 +1041,7 @@ module smelt_fpu_tb;
       end else if (valid !== 1'b1 || $isunknown({data, flags, tag})) begin
         fail($sformatf("core %0d result port unknown: valid %b data %h flags %b tag %b", core, valid, data, flags, tag));
       end else begin
-        take_result(core, int'(tag), data, flags);
+        take_result(core, result_slot(core, int'(tag)), data, flags);
       end
     end
   endfunction
@@ -982,6 +1053,29 @@ module smelt_fpu_tb;
   // Runs after the decisions and results of a cycle, which give the grant of
   // the previous cycle and the pop at this cycle's edge. issue_ready for this
   // cycle is formed from the previous cycle's state, as the tile does.
+  function automatic void push_queue(int tile, int id);
+    if (queue_count[tile] < 8) begin
+      queue_order[tile][queue_count[tile]] = id;
+      queue_count[tile]++;
+    end
+  endfunction
+
+  // Checks that a result leaves its tile's queue next, and removes it
+  function automatic void pop_queue(int tile, int core, int tag);
+    if (!occupancy_known[tile])
+      return;
+    if (queue_count[tile] == 0 || queue_order[tile][0] != core * TAGS + tag) begin
+      fail($sformatf("core %0d tag %0d left tile %0d out of the queue's order (head core %0d tag %0d, %0d queued)",
+                     core, tag, tile, queue_count[tile] == 0 ? -1 : queue_order[tile][0] / TAGS,
+                     queue_count[tile] == 0 ? -1 : queue_order[tile][0] % TAGS, queue_count[tile]));
+      occupancy_known[tile] = 1'b0;
+      return;
+    end
+    for (int i = 1; i < queue_count[tile]; i++)
+      queue_order[tile][i - 1] = queue_order[tile][i];
+    queue_count[tile]--;
+  endfunction
+
   function automatic void update_occupancy();
     bit advance;
     bit main_write;
@@ -1005,13 +1099,25 @@ module smelt_fpu_tb;
       if (occupancy_known[tile] && !advance && stage_valid[tile][2:0] == 3'b111)
         full_holds[tile]++;
 
+      // Queue order, main pipe first
+      if (main_write)
+        push_queue(tile, stage_id[tile][4]);
+      if (quotient_write)
+        push_queue(tile, divider_id[tile]);
+
       // Pipe and queue
-      if (advance)
+      if (advance) begin
         stage_valid[tile][4:1] = stage_valid[tile][3:0];
-      if (tile_granted[tile] && !tile_granted_div[tile])
+        for (int stage = 4; stage > 0; stage--)
+          stage_id[tile][stage] = stage_id[tile][stage - 1];
+      end
+      if (tile_granted[tile] && !tile_granted_div[tile]) begin
         stage_valid[tile][0] = 1'b1;
-      else if (advance)
+        stage_id[tile][0]    = tile_granted_id[tile];
+      end else if (advance) begin
         stage_valid[tile][0] = 1'b0;
+        stage_id[tile][0]    = -1;
+      end
       queue_level[tile] += int'(main_write) + int'(quotient_write) - int'(tile_popped[tile]);
 
       if (occupancy_known[tile] && (queue_level[tile] < 0 || queue_level[tile] > 4)) begin
@@ -1034,6 +1140,7 @@ module smelt_fpu_tb;
           divider_busy[tile] = 1'b1;
           divider_done[tile] = cycle + divider_latency - 4;
           divider_free[tile] = NEVER;
+          divider_id[tile]   = tile_granted_id[tile];
         end else begin
           occupancy_known[tile] = 1'b0;
         end
@@ -1047,6 +1154,9 @@ module smelt_fpu_tb;
         divider_busy[tile]     = 1'b0;
         divider_free[tile]     = cycle;
         quotients_queued[tile] = 0;
+        queue_count[tile]      = 0;
+        for (int stage = 0; stage < 5; stage++)
+          stage_id[tile][stage] = -1;
       end
       tile_granted[tile]     = 1'b0;
       tile_granted_div[tile] = 1'b0;
@@ -1101,15 +1211,24 @@ module smelt_fpu_tb;
   // ==========================================================================
   // Request drive
   // ==========================================================================
+  function automatic bit tag_aliased(int core, int tag);
+    for (int slot = 0; slot < TAGS; slot++)
+      if (slot_alias[core][slot] == tag && slot_state[core][slot] != SLOT_FREE)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic int free_tag(int core, int spare);
     int tag;
     int found = -1;
     int free = 0;
     for (int i = 0; i < TAGS; i++) begin
       tag = (next_tag[core] + i) % TAGS;
-      if (slot_state[core][tag] == SLOT_DEAD && cycle >= slot_when[core][tag])
+      if (slot_state[core][tag] == SLOT_DEAD && cycle >= slot_when[core][tag]) begin
         slot_state[core][tag] = SLOT_FREE;
-      if (slot_state[core][tag] == SLOT_FREE) begin
+        slot_alias[core][tag] = -1;
+      end
+      if (slot_state[core][tag] == SLOT_FREE && !tag_aliased(core, tag)) begin
         if (found < 0)
           found = tag;
         free++;
@@ -1161,6 +1280,10 @@ module smelt_fpu_tb;
     return op;
   endfunction
 
+  function automatic int wire_tag(int core, int tag);
+    return slot_alias[core][tag] >= 0 ? slot_alias[core][tag] : tag;
+  endfunction
+
   function automatic void drive_requests();
     int  index = cycle % 4;
     int  tag;
@@ -1206,6 +1329,10 @@ module smelt_fpu_tb;
           slot_nacks[core][tag]   = 0;
           slot_flagged[core][tag] = 1'b0;
           slot_tile[core][tag]    = tile_of(core, slot_op[core][tag].tile);
+          slot_alias[core][tag]   = -1;
+          if (slot_op[core][tag].twin && last_new_tag[core] >= 0)
+            slot_alias[core][tag] = wire_tag(core, last_new_tag[core]);
+          last_new_tag[core]      = tag;
           source_head[core]       = (source_head[core] + 1) % SOURCE_DEPTH;
           source_count[core]--;
         end
@@ -1224,7 +1351,7 @@ module smelt_fpu_tb;
         req_operand_b[core*32 +: 32]   = op.b;
         req_operand_c[core*32 +: 32]   = op.c;
         req_tile[core*2 +: 2]          = op.tile;
-        req_tag[core*5 +: 5]           = 5'(tag);
+        req_tag[core*5 +: 5]           = 5'(wire_tag(core, tag));
       end else begin
         // Idle slots carry noise, which the block must ignore
         req_valid[core]                = 1'b0;
@@ -1473,7 +1600,9 @@ module smelt_fpu_tb;
         slot_tile[core][tag]    = 0;
         slot_seq[core][tag]     = 0;
         slot_flagged[core][tag] = 1'b0;
+        slot_alias[core][tag]   = -1;
       end
+      last_new_tag[core] = -1;
       for (int i = 0; i < 4; i++) begin
         sent_valid[core][i] = 1'b0;
         sent_tag[core][i]   = 0;
