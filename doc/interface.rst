@@ -182,9 +182,48 @@ The uncontended latency of every main-pipe operation (FMA, add, multiply,
 compare, min/max, conversion and undefined) is therefore 8 cycles, against the
 specification's limit of 14. A result can come later when the tile's queue
 holds other results or when the core's result port is shared (section 7).
-Divide and square root take the divider's cycle count, which is set by the
-implementation (about 16). A verifier must check their results by tag and
-value and must not assume their cycle count, only that each one returns.
+
+The path of an uncontended divide or square root is given in the following
+table. The divider takes one op at a time and runs the same fifteen steps for
+every op.
+
+====== ====================================================================
+Edge   Register loaded
+====== ====================================================================
+1      port request register
+2      req_accept or req_nack, and the tile's input register on accept
+3      divider operands, the divider is busy from here
+4      normalized significands
+5      first partial remainder
+6-17   one radix-4 digit an edge, twelve in all
+18     rounded result and flags, the quotient is finished
+19     result queue head
+20     result port register, so res_valid is high in cycle 20
+====== ====================================================================
+
+The count does not depend on the operands, the rounding mode or the result.
+Special operands only choose the packed result at the round step, so they
+take all fifteen steps as well. The counts by operation and operand class are
+given in the following table.
+
+=============== ================================================= ========= ===========
+Operation       Operand classes                                   Divider   Uncontended
+                                                                  busy      latency
+=============== ================================================= ========= ===========
+FDIV, rm 0-4    every pair of normal, subnormal, zero, infinity   15 cycles 20 cycles
+                and NaN, of either sign, for a and for b
+FSQRT, rm 0-4   positive normal or subnormal, +0 and -0, a        15 cycles 20 cycles
+                negative finite value, +inf, -inf, NaN
+FDIV, FSQRT,    any (undefined operation, main pipe)              not used  8 cycles
+rm 5-7
+=============== ================================================= ========= ===========
+
+A quotient is never shown before cycle 20. It is shown later only when the
+tile's queue has no room for it at edge 19, where the main pipe writes first
+(section 13.2), or when the core's result port is shared (section 7).
+div_ready is high again in the second cycle after the edge at which the
+quotient enters the queue, which is cycle 20 for a lone divide. One tile
+therefore grants a divide or square root at most once in 19 cycles.
 
 Results may return in any order. A core matches them by tag. A result never
 comes before the decision of its own request, because the decision is shown
@@ -414,14 +453,24 @@ following table.
 ============================================ ===================================================
 Case                                         Outcome
 ============================================ ===================================================
-Several cores name one tile in a cycle       One is accepted by the rule of section 6.2, the
-                                             rest are NACKed.
+Two to eight cores name one tile in a cycle  One is accepted by the rule of section 6.2, the
+                                             rest are NACKed, whatever the count.
 A divide finds div_ready low or a divide     NACKed, even if the tile takes other ops that
 granted in the previous cycle                cycle.
 Several tiles' heads name one core           The core's arbiter takes one a cycle, each head
-                                             within four cycles. The order is free.
+                                             within four cycles. From cycle m+1 the port
+                                             shows a result in every cycle until all heads
+                                             that named the core in cycle m are taken. The
+                                             order is free.
 Configuration response and core 0's tile     One of five sources a cycle, each within five
-results                                      cycles. The order is free.
+results                                      cycles. A response loaded at edge m meets the
+                                             heads of cycle m under the same rule. The order
+                                             is free.
+One tag in flight twice on one core          The block never compares tags, although a core
+(against section 14)                         must not do this. Both ops run and both results
+                                             return with that tag, from one tile in the order
+                                             of its queue and from two tiles in either order,
+                                             so the core cannot tell them apart.
 Two configuration packets back to back       The second is NACKed while busy is set and is
                                              accepted on a replay after the first response has
                                              been taken.
@@ -434,11 +483,24 @@ A finished divide and a full queue           The quotient waits in the divider. 
 A fence and a grant in flight                Ops granted up to cycle 3 of the fence packet
                                              complete before fenced rises. None is granted
                                              after.
+A fence and requests being replayed          A replay is a new presentation. One presented
+                                             up to cycle 2 of the packet is arbitrated
+                                             normally, and from cycle 3 every request or
+                                             replay that names the tile is NACKed and keeps
+                                             its NACK flag until grants resume (section 9).
 A fence cleared while the tile drains        fence_req stays high until fenced rises, and
                                              grants resume once fenced has fallen.
 A fence and a counter or status read         Serialized by the busy bit. A read's value is
                                              sampled in its own window (section 8.1).
 A reset and traffic                          Section 10.1.
+A reset during a divide                      The divide is dropped like any op in flight and
+                                             never returns. The divider is cleared, so a
+                                             divide presented in cycle e+n+2 is accepted and
+                                             returns at the count of section 5.
+The first cycle after reset ends             Requests presented in cycle e+n+2 are arbitrated
+                                             by a block in its reset state (section 10.2):
+                                             arbitration pointers at port 0, no NACK flag, the
+                                             busy bit clear, issue_ready and div_ready high.
 ============================================ ===================================================
 
 13 Tile Ports
@@ -478,7 +540,9 @@ fenced                     out   1       registered, the tile is empty and its g
 ========================== ===== ======= =================================================
 
 in_valid is high only in a cycle in which the tile can take the op, and
-out_pop is high only while out_valid is high. The tile registers rst_n once,
+out_pop is high only while out_valid is high. out_data, out_flags, out_tag
+and out_core are defined only while out_valid is high. While it is low they
+can hold any value, and the top's writeback never forwards them. The tile registers rst_n once,
 which makes the fourth reset stage.
 
 13.2 Ready Rules
