@@ -316,6 +316,7 @@ signoff-checks: check-floorplan-tile $(TOP_CHECKS) four-state ci-gate \
 -include tools/checks.mk
 -include tools/flat.mk
 -include tools/units.mk
+-include tools/mutant_proofs.mk
 
 # ----------------------------------------------------------------------------
 # Worst paths by class
