@@ -485,9 +485,10 @@ A fence and a grant in flight                Ops granted up to cycle 3 of the fe
                                              after.
 A fence and requests being replayed          A replay is a new presentation. One presented
                                              up to cycle 2 of the packet is arbitrated
-                                             normally, and from cycle 3 every request or
-                                             replay that names the tile is NACKed and keeps
-                                             its NACK flag until grants resume (section 9).
+                                             normally. From cycle 3 every request or replay
+                                             that names the tile is NACKed until grants
+                                             resume (section 9), and its NACK flag stays set
+                                             until it is granted (section 6.2).
 A fence cleared while the tile drains        fence_req stays high until fenced rises, and
                                              grants resume once fenced has fallen.
 A fence and a counter or status read         Serialized by the busy bit. A read's value is
