@@ -385,6 +385,26 @@ cell-kinds: scripts/cell_kinds.tcl $(KINDS_TILE_DB) $(KINDS_TOP_DB)
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Proof of the divider's gate clocked on the other edge
+# ----------------------------------------------------------------------------
+# Equivalence gave no answer on tile mutant 8, whose divider registers load
+# on the falling edge. The open model checker proves it on the divider by
+# induction, with the two copies' datapaths equal at the end of the high
+# phase, and the tile reads the quotient only while done is high.
+EDGE_PROOF := build/proofs/tile_8_edge
+
+.PHONY: prove-tile-8-edge
+prove-tile-8-edge:
+	@mkdir -p $(EDGE_PROOF)
+	@sed -e 's/^module divsqrt (/module divsqrt_mutant (/' -e '76s/\.clk         (clk),/.clk         (~clk),/' \
+	    rtl/divsqrt.v > $(EDGE_PROOF)/divsqrt_mutant.v
+	@test "$$(diff rtl/divsqrt.v $(EDGE_PROOF)/divsqrt_mutant.v | grep -c '^>')" = 2 \
+	    || { echo "mutant copy of rtl/divsqrt.v: expected the module name and line 76 to change"; exit 1; }
+	@cd tb/proofs && sby -f -d ../../$(EDGE_PROOF)/run divsqrt_edge.sby > ../../$(EDGE_PROOF)/sby.log 2>&1; \
+	status=$$(cut -d' ' -f1 ../../$(EDGE_PROOF)/run/status 2>/dev/null); \
+	echo "PROOF tile_8 divider-edge $${status:-NO-STATUS}"; [ "$$status" = PASS ]
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 # The block's LEF, netlist, parasitics and timing models are written from
