@@ -27,6 +27,7 @@ r06    smelt_fpu   detailed route, D          -0.6         -0.6      +7.9     0 
 r06    smelt_fpu   routed ECO, D              +4.8         0         +7.9     0         0         67700  9,414.3
 r06    smelt_fpu   detailed route, E          +23.1        0         +8.7     0         0         67267  8,579.3
 r07    smelt_fpu   final, sign-off run        +42.0        0         +7.8     0         0         70285  8,788.8
+r08    both        bench, mutants, proofs     n/a          n/a       n/a      n/a       n/a       n/a    n/a
 r09    both        synthesis at 2 and 4       n/a          n/a       n/a      n/a       n/a       see    see r09
 r10    both        hand-off views, checks     n/a          n/a       n/a      n/a       n/a       n/a    n/a
 r11    both        final, worst paths         +7.1 flat    0         +7.9     n/a       n/a       n/a    n/a
