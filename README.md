@@ -87,6 +87,16 @@ Open:
   lists them as not reached.
 - The bench measures the divider's count once and expects every divide to
   take it, which the interface implies but does not state.
+- Mutant survivors: at the top, 13 (`fma_adder.v:48`) is proved equivalent
+  (`make prove-top-13`), and at the tile, 8 (the divider's gate clocked on
+  the wrong edge) is proved on the divider by the open model checker (`make
+  prove-tile-8-edge`), since equivalence gave no answer on it. Top survivor
+  5 (`divsqrt_round.v:60`) has an argument but no proof: equivalence gave
+  no answer, and the argument needs the divider's recurrence to be correct
+  (run record "Bench cases, divider count and mutant survivors"). Sign-off
+  still lists all three.
+- No run covers TILES_PER_GROUP of 2 or 3, because the bench does not
+  override parameters.
 - The stage-report procedures of `flow/tile/load.tcl` and
   `flow/top/load.tcl` overlap and are not yet one shared file.
 - Placement's timing repair is unsteady: small changes to the flow moved the
