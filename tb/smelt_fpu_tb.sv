@@ -268,9 +268,8 @@ module smelt_fpu_tb;
   int  main_seq_pop  [TILES][PORTS];
 
   // Tile occupancy by the ready rules. Stage bit 0 is the input register,
-  // bits 1 to 4 are S1 to S4. A divide is followed once the run has
-  // measured the divider's count, and before that its tile goes unchecked
-  // until it is empty again.
+  // bits 1 to 4 are S1 to S4. A tile whose results break the model goes
+  // unchecked until it is empty again.
   bit          occupancy_known  [TILES];
   logic [4:0]  stage_valid      [TILES];
   int          queue_level      [TILES];
@@ -1128,8 +1127,8 @@ module smelt_fpu_tb;
 
       // Divider. A granted divide starts in the next cycle. A lone divide
       // starts two cycles after it is presented and its quotient is shown
-      // two cycles after it is finished, which the measured latency
-      // includes. div_ready rises in the second cycle after the write.
+      // two cycles after it is finished, both within the stated count.
+      // div_ready rises in the second cycle after the write.
       if (quotient_write) begin
         divider_busy[tile] = 1'b0;
         divider_free[tile] = cycle + 1;
