@@ -1048,10 +1048,6 @@ module smelt_fpu_tb;
   // ==========================================================================
   // Tile occupancy model
   // ==========================================================================
-
-  // Runs after the decisions and results of a cycle, which give the grant of
-  // the previous cycle and the pop at this cycle's edge. issue_ready for this
-  // cycle is formed from the previous cycle's state, as the tile does.
   function automatic void push_queue(int tile, int id);
     if (queue_count[tile] < 8) begin
       queue_order[tile][queue_count[tile]] = id;
@@ -1075,6 +1071,9 @@ module smelt_fpu_tb;
     queue_count[tile]--;
   endfunction
 
+  // Runs after the decisions and results of a cycle, which give the grant of
+  // the previous cycle and the pop at this cycle's edge. issue_ready for this
+  // cycle is formed from the previous cycle's state, as the tile does.
   function automatic void update_occupancy();
     bit advance;
     bit main_write;
