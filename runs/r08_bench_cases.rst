@@ -62,20 +62,22 @@ divide after reset one cycle early      reset      presented in cycle 591 must b
 ======================================= ========== ===============================================
 
 All twelve runs pass in the simulator (``make bench``) and in sign-off's
-bench, whose RTL simulation time rose from 2.9 s to 3.6 s at the top:
+bench at commit 753751c, the last change to the bench. The runs' simulation
+time in sign-off rose from 2.9 s to 3.7 s at the top:
 
 .. code-block:: text
 
    N/A   lock         there is no ../shared/lock, so nothing was compared
-   PASS  design       14 of 14 items passed, 10 s
-   PASS  bench        15 of 15 items passed, 247 s
+   PASS  design       14 of 14 items passed, 11 s
+   PASS  bench        15 of 15 items passed, 220 s
 
 Mutant survivors
 ----------------
 
 None of the three survivors can be reached from the ports, so each was
-taken to a proof. The sign-off mutant runs on this bench (-j 4) gave the same
-draw and verdicts as before:
+taken to a proof. The sign-off mutant runs on the bench of 12ce5e5 (-j 4),
+which later commits changed only in comments, gave the same draw and
+verdicts as before:
 
 .. code-block:: text
 
