@@ -359,6 +359,19 @@ endtask
 // core in one cycle, and on core 0 the configuration response as well. The
 // port takes one of them a cycle from the next cycle on, in any order.
 task automatic heads_meet();
+  // Core 0 shares its tiles with core 5. Below four tiles a group the two
+  // cores' four tiles fold onto fewer, where one core's head would hold the
+  // other's in a queue, so core 0 meets in rounds of its own.
+  if (TILES_PER_GROUP == 4) begin
+    meet_rounds(1'b1, 1'b1);
+  end else begin
+    meet_rounds(1'b1, 1'b0);
+    meet_rounds(1'b0, 1'b1);
+  end
+  $display("heads of two tiles, and on core 0 the configuration response, met in one cycle and left one a cycle");
+endtask
+
+task automatic meet_rounds(bit others, bit core_zero);
   int cores [5] = '{5, 13, 22, 31, 0};
   int start;
   int tile;
@@ -370,15 +383,19 @@ task automatic heads_meet();
     return_total = 0;
     log_returns = 1'b1;
     for (int i = 0; i < 5; i++) begin
-      tile = (round + (cores[i] == 0 ? 2 : 0)) % 4;
+      if (cores[i] == 0 ? !core_zero : !others)
+        continue;
+      tile = (round + (cores[i] == 0 ? 2 : 0)) % TILES_PER_GROUP;
       push_vector(cores[i], SET_DIVSQRT, KIND_DIV, tile, start, EXPECT_ACCEPT);
       if (cores[i] == 0)
         push_custom(0, cfg_read_op(round % 3, random_below(TILES)), start + meet - CFG_LOAD_EDGE, EXPECT_ACCEPT);
-      push_vector(cores[i], SET_FMA, KIND_MAIN, (tile + 1) % 4, start + meet - (FMA_LATENCY - 1), EXPECT_ACCEPT);
+      push_vector(cores[i], SET_FMA, KIND_MAIN, (tile + 1) % TILES_PER_GROUP, start + meet - (FMA_LATENCY - 1), EXPECT_ACCEPT);
     end
     drain(300);
     log_returns = 1'b0;
     for (int i = 0; i < 5; i++) begin
+      if (cores[i] == 0 ? !core_zero : !others)
+        continue;
       sources = cores[i] == 0 ? 3 : 2;
       seen = 0;
       for (int k = 0; k < return_total; k++)
@@ -394,7 +411,6 @@ task automatic heads_meet();
                        cores[i], sources, start + meet, seen));
     end
   end
-  $display("heads of two tiles, and on core 0 the configuration response, met in one cycle and left one a cycle");
 endtask
 
 // A core that breaks the tag rule. The block never compares tags, so two
