@@ -9,12 +9,16 @@
 // A victim core streams to all four tiles of its group with bursts of
 // divides, so its result port stays oversubscribed and its heads block the
 // queues of the target tile, which three filler cores keep loaded with ops
-// of one set, or of the directed, random and FMA sets mixed.
-function automatic void stall_feed(int group, int victim_port, int target, int filler_first, int filler_set);
+// of one set, or of the directed, random and FMA sets mixed. With
+// spare_target set the victim's divides go only to the other tiles.
+function automatic void stall_feed(int group, int victim_port, int target, int filler_first, int filler_set,
+                                   bit spare_target = 1'b0);
   int victim = group * PORTS + victim_port;
   int phase = cycle % 24;
   if (source_count[victim] < 2) begin
-    if (phase < TILES_PER_GROUP)
+    if (spare_target && phase < TILES_PER_GROUP - 1)
+      push_vector(victim, SET_DIVSQRT, KIND_DIV, (target + 1 + phase) % TILES_PER_GROUP, 0, EXPECT_ANY);
+    else if (!spare_target && phase < TILES_PER_GROUP)
       push_vector(victim, SET_DIVSQRT, KIND_DIV, phase, 0, EXPECT_ANY);
     else
       push_vector(victim, SET_FMA, KIND_MAIN, cycle % TILES_PER_GROUP, 0, EXPECT_ANY);
@@ -451,6 +455,7 @@ task automatic run_divmix();
   int groups [2] = '{1, 3};
   int base;
   int core;
+  int victim;
   load_vectors(SET_DIRECTED);
   load_vectors(SET_FMA);
   load_vectors(SET_RANDOM);
@@ -501,20 +506,32 @@ task automatic run_divmix();
     drain(400);
   end
 
-  // Divides into a stalled tile and against a queue of three
+  // Divides into a stalled tile and against a queue of three. Below four
+  // tiles a group the victim moves to port 7 and its divides spare the
+  // target, or its port runs dry and its heads there never wait. The
+  // divide from port 7 would hold the target's pointer on that port while
+  // it waits for div_ready, so the fillers on ports 0 to 2 win ahead of a
+  // victim on port 6. A divide of the victim's own into the target is
+  // replayed ahead of its other ops for up to 20 cycles.
+  victim = TILES_PER_GROUP < 4 ? 7 : 6;
   clear_stalls();
   repeat (600) begin
     for (int g = 0; g < 2; g++) begin
-      stall_feed(groups[g], 6, 2, 0, -1);
-      core = groups[g] * PORTS + 7;
+      stall_feed(groups[g], victim, 2, 0, -1, TILES_PER_GROUP < 4);
+      core = groups[g] * PORTS + 13 - victim;
       if (cycle % 20 == 0 && source_count[core] == 0)
         push_vector(core, SET_DIVSQRT, KIND_DIV, 2, 0, EXPECT_ANY);
     end
     tick();
   end
-  for (int g = 0; g < 2; g++)
+  // Shown below four tiles only, so the log at four stays as signed off
+  for (int g = 0; g < 2; g++) begin
+    if (TILES_PER_GROUP < 4)
+      $display("tile %0d refused every request in %0d cycles", group_tile(groups[g], 2),
+               stall_cycles[group_tile(groups[g], 2)]);
     if (stall_cycles[group_tile(groups[g], 2)] == 0)
       unreached($sformatf("tile %0d never refused a request, so the stall was not reached", group_tile(groups[g], 2)));
+  end
   drain(2000);
 
   // Divides and square roots through every tile's divider

@@ -349,8 +349,9 @@ module smelt_fpu_tb;
   endfunction
 
   // With two tiles a group a head waits at most one cycle for its core, and
-  // the stall traffic of divmix and queue_stall no longer fills a queue
-  // behind it. Those corners are reported there instead of failing.
+  // the bursts of queue_stall no longer fill a queue behind it while the
+  // pipe is full or a quotient waits. Those corners are reported instead of
+  // failing.
   function automatic void unreached(string message);
     if (TILES_PER_GROUP == 2)
       $display("NOT REACHED [%s]: %s", test_name, message);
