@@ -166,7 +166,8 @@ before any layout repair.
   alone. With two tiles a group each core's writeback serves two heads, so
   a head waits at most one cycle, and none of several burst timings tried
   filled a queue behind one. Whether traffic exists that reaches them at 2
-  is not known. At 3 every corner is reached and checked as at 4.
+  is not known. At 3 every corner is reached and checked as at 4. Section 5
+  brings the two of divmix within reach at 2, which leaves sixteen.
 - In the first workload at 2, each of the sixteen streaming cores had one
   request NACKed 753 times in a row while its other requests were
   accepted. The bench's strict arbiter model agreed with every grant, so
@@ -176,3 +177,60 @@ before any layout repair.
   winning with its new ops and losing with its replay. The rule bounds the
   NACKs of a core, not of one request. This can happen at any size when two
   cores stream to one tile, and is left open.
+
+5 Divider and contention checks at 2 and 3
+------------------------------------------
+
+The checks of the divider's count and of requests meeting on one resource
+(run record "Bench cases, divider count and mutant survivors") were written
+for four tiles a group, and ``make bench-sizes`` then failed writeback at 2
+and 3 and divmix at 3:
+
+.. code-block:: text
+
+   ERROR [writeback] cycle 921: core 5: result of the request of cycle 894 shown in cycle 917, outside cycles 914 to 915
+   ERROR [writeback] cycle 968: core 0 tag 29 presented in cycle 966 must be accepted, got NACK
+   ERROR [divmix] cycle 1994: tile 6 never refused a request, so the stall was not reached
+
+Both failures were bench traffic that assumed four tiles, and the RTL followed the
+interface in each case. In writeback, core 0 and core 5 share group 0, and
+their four tile codes fold onto two or three tiles. At 3 core 0's FMA
+(code 3, tile 0) sat at the head of tile 0 ahead of core 5's quotient,
+and core 0 showed its three sources in cycles 914 to 916, so the quotient
+first named core 5 in cycle 916 and was shown in 917. At 2 the two cores'
+divides met on one tile and one was NACKed. The tile codes now fold by
+TILES_PER_GROUP, and below four core 0 meets in rounds of its own (commit
+e92e59f). In divmix the victim on port 6 came last in the target's round
+robin while the divide from port 7 waited for div_ready, and it replayed
+its own divide into the target ahead of everything else, so its port ran
+dry and none of its heads there waited. Below four the victim moves to
+port 7, the divides into the target come from port 6, and the victim's
+divides go only to the other tiles (commit 1f44bb4). The bounds of the
+Smelt-FPU Interface, section 16, agree with the writeback arbiter, which
+has TILES_PER_GROUP sources and one more on core 0, and were not changed.
+
+The runs before and after are given in the following table, from ``make
+bench-sizes`` in the simulator.
+
+=====  =========================  =========================================
+Size   Before (ca220de)           After (1f44bb4)
+=====  =========================  =========================================
+2      11 of 12, writeback        12 of 12, 16 corners not reached, stall
+       fails, 18 corners not      of tiles 4 and 12 in 14 cycles each
+       reached
+3      10 of 12, writeback and    12 of 12, stall of tiles 6 and 14 in 130
+       divmix fail                cycles each
+4      12 of 12                   12 of 12, every log byte for byte the same
+=====  =========================  =========================================
+
+The logs at 4 were compared with and without the define. Each fix was seen
+to fail once on an uncommitted copy of the bench at 3. Core 0 meeting with
+core 5 gave the first writeback error above again, a window checked one
+cycle late gave ``core 5: 2 heads met in cycle 913 but were shown in cycles
+...10 after it``, and the old divmix ports gave the divmix error above (and
+``NOT REACHED`` at 2). Sign-off's bench at 4 passed on 1f44bb4 (``--only
+lock,design,bench``): design 14 of 14, bench 15 of 15 in 226 s with
+bench_fma_per_cycle=16, and lock not applicable in the clone. Another copy,
+which also printed the divmix count at 4, gave 3 cycles on each tile, so
+the stall at the planned size is reached by a small margin. That traffic
+was left as it is.
