@@ -94,6 +94,12 @@ $(TOP)/smelt_fpu_placed.png: $(TOP)/6_place.odb $(TOP_FLOW)/image.tcl
 $(TOP)/smelt_fpu_routed.png: $(TOP)/10_final.odb scripts/layout_image.tcl
 	@$(call layout_image,$(TOP)/10_final.def,$(TECH_LEF) $(SC_LEFS) $(TILE)/fpu_tile.lef,$@,$(TOP)/logs/image_routed.log,1600)
 
+# Overflow of the last global route against the adjusted capacity, drawn
+# over the floorplan from the router's congestion report.
+$(TOP)/smelt_fpu_congestion.png: $(TOP)/8_groute.odb scripts/congestion_map.py
+	python3 scripts/congestion_map.py $(TOP)/reports/8_congestion.rpt $(TOP)/8_groute.def $@ 3 \
+	    > $(TOP)/reports/8_congestion_map.txt
+
 top_check = $(top_env) CHECK_STAGE=$(1) \
             $(call layout,$(TOP_FLOW)/check_top_floorplan.tcl,$(TOP)/logs/check_$(1).log)
 
@@ -110,7 +116,7 @@ groute-top:    $(TOP)/8_groute.odb
 route-top:     $(TOP)/9_route.odb
 eco-top:       $(TOP)/9_eco.odb
 final-top:     $(TOP)/10_final.gds
-image-top:     $(TOP)/smelt_fpu_placed.png $(TOP)/smelt_fpu_routed.png
+image-top:     $(TOP)/smelt_fpu_placed.png $(TOP)/smelt_fpu_routed.png $(TOP)/smelt_fpu_congestion.png
 
 check-floorplan-top: $(TOP)/6_place.odb
 	@$(call top_check,6_place); status=$$?; grep -E '^(FAIL|pass|CHECK)' $(TOP)/logs/check_6_place.log; exit $$status
