@@ -158,5 +158,5 @@ not read the project's proofs. The tile-level step of the mutant 8 proof and
 the harness of the mutant 13 proof rest on reading the RTL. Coverage, the
 lock comparison (no lock beside the clone) and gate-level simulation were
 not run on this bench. The twin-tag case with two tiles sends the same op
-to both, so the check cannot tell which result came from which tile.
-TILES_PER_GROUP of 2 and 3 is still not run.
+to both, so the check cannot tell which result came from which tile. The
+runs at TILES_PER_GROUP of 2 and 3 are recorded in r09.
