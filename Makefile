@@ -421,13 +421,17 @@ TILE_VIEW_CORNERS := ss tt ff
 # $(call block_views,CORNER,LIBRARY_CORNER)
 block_views = VIEW_DESIGN=smelt_fpu VIEW_DB=$(TOP_FINAL).odb VIEW_CORNER=$(1) VIEW_DIR=$(TOP_VIEWS) \
               VIEW_SDC=$(TOP_SDC) VIEW_CLOCK_TREE=1 VIEW_LIBS="$($(2)_LIBS) $(TILE)/fpu_tile_$(1).lib" \
+              VIEW_HANDOFF_SDC="$(TOP_MODE_SDC)" \
               $(call layout,scripts/block_views.tcl,$(TOP)/logs/handoff_views_$(1).log) \
               || { tail -5 $(TOP)/logs/handoff_views_$(1).log; exit 1; }
 
-INPUTS_smelt_fpu_views_ss := $(TOP_FINAL).odb $(TILE)/fpu_tile_ss.lib scripts/block_views.tcl flow/views_sdc.tcl $(TOP_SDC)
+TOP_MODE_SDC := constraints/smelt_fpu.func.sdc constraints/smelt_fpu.shift.sdc
+
+INPUTS_smelt_fpu_views_ss := $(TOP_FINAL).odb $(TILE)/fpu_tile_ss.lib scripts/block_views.tcl flow/views_sdc.tcl $(TOP_MODE_SDC)
 INPUTS_smelt_fpu_views_ff := $(TOP_FINAL).odb $(TILE)/fpu_tile_ff.lib scripts/block_views.tcl flow/views_sdc.tcl $(TOP_SDC)
 
-$(TOP)/views/smelt_fpu.lef $(TOP)/views/smelt_fpu.v $(TOP)/views/smelt_fpu_ss.lib $(TOP)/views/smelt_fpu_ss.spef &: \
+$(TOP)/views/smelt_fpu.lef $(TOP)/views/smelt_fpu.v $(TOP)/views/smelt_fpu_ss.lib $(TOP)/views/smelt_fpu_ss.spef \
+$(TOP)/views/smelt_fpu.func.sdc $(TOP)/views/smelt_fpu.shift.sdc &: \
         $(TOP)/views_ss.inputs
 	@$(call block_views,ss,SS)
 
@@ -444,8 +448,8 @@ HANDOFF_VIEWS = $(TOP_FINAL).gds:smelt_fpu.gds \
                     $(TOP_VIEWS)/smelt_fpu_$(corner).spef:smelt_fpu_$(corner).spef) \
                 $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE)/fpu_tile_$(corner).lib:fpu_tile_$(corner).lib \
                     $(TILE)/parasitics/views_$(corner).spef:fpu_tile_$(corner).spef) \
-                constraints/smelt_fpu.func.sdc:smelt_fpu.func.sdc \
-                constraints/smelt_fpu.shift.sdc:smelt_fpu.shift.sdc
+                $(TOP_VIEWS)/smelt_fpu.func.sdc:smelt_fpu.func.sdc \
+                $(TOP_VIEWS)/smelt_fpu.shift.sdc:smelt_fpu.shift.sdc
 
 HANDOFF_TARGETS = final-tile views-tile $(TOP_CI_TARGET) \
                   $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/smelt_fpu_$(corner).lib)

@@ -438,10 +438,10 @@ derates on cell delays complete them, as the block's sign-off applies them,
 and must not be put on the constraints. The parasitics are extracted with the
 kit's one set of RC rules, which serves every corner, so the SS and FF files
 differ only in the corner they were written for. There is no TT model of the
-top. The SDC files find the reference of section 4.2 with the sign-off
-command's SDC procedures, which they source from where that command is
-installed. A flow without it must name the reference register in their
-place.
+top. The project's SDC files find the reference of section 4.2 with the
+sign-off command's SDC procedures, which pick it afresh each time they are
+read. The hand-off SDC files name instead the register that the SS views'
+session picked, so they read in any timer without those procedures.
 
 The LEF obstructions overlap the pins, which are reached from outside the
 edge, and the M9 supply straps. A tool that honours obstructions over pins

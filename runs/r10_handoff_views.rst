@@ -217,6 +217,10 @@ The following are not checked:
 The LEF obstructs M1 to M9 over the whole outline, pins and M9 supply
 straps included. The top's own flow reached the tile's pins through such an
 abstract, but a router or grid tool that honours obstructions over pins
-will not reach the M9 straps. The hand-off SDC sources the sign-off
-command's SDC helper (``/opt/signoff/sdc.tcl``) for its port references,
-which the integrator must replace.
+will not reach the M9 straps. The hand-off SDC of this run sourced the sign-off
+command's SDC helper for its port references. Since commit @SDCFIX@ the
+hand-off SDC files are written by the SS views' session with the reference
+register that it picked named in place of the helper, and they read back in
+a session without it (reference ``g_core[24].u_port.res_data[14]`` on
+the layout of 15421fb). Given an SDC without the helper's line, the writer
+stops with an error.
