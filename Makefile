@@ -612,11 +612,13 @@ TOP_DRC_REPORT = $(or $(wildcard $(TOP)/reports/9_eco_drc.rpt),$(wildcard $(TOP)
 
 GATE_TILE = --slack fpu_tile=$(TILE)/reports/10_final.rpt \
             --drc fpu_tile=$(TILE)/reports/9_2_route_drc.rpt \
+            --congestion fpu_tile=$(TILE)/reports/9_1_congestion.rpt \
             --routing fpu_tile=$(TILE)/reports/10_final_routing.rpt \
             --targets fpu_tile=$(CHECKS)/targets_fpu_tile.log
 GATE_TOP  = --slack smelt_fpu=$(TOP)/reports/$(TOP_LAST_STAGE).rpt \
             --targets smelt_fpu=$(CHECKS)/targets_smelt_fpu.log \
             $(if $(top_routed),--drc smelt_fpu=$(TOP_DRC_REPORT) \
+                 --congestion smelt_fpu=$(TOP)/reports/8_congestion.rpt \
                  --routing smelt_fpu=$(TOP)/reports/$(TOP_LAST_STAGE)_routing.rpt)
 
 ci-gate: $(CHECKS)/targets_fpu_tile.txt $(TILE)/reports/10_final_routing.rpt \

@@ -12,6 +12,8 @@ row whose key has no colon (keys with a colon belong to the sign-off run):
   flow-LEVEL-setup, flow-LEVEL-hold                 the same, where the
                                                     report names no corner
   flow-LEVEL-drc                                    router DRC violations
+  flow-LEVEL-overflow                               global-route gcells over
+                                                    the adjusted capacity
   flow-LEVEL-unrouted                               signal nets with no wire
   targets-LEVEL-NAME                                a failed own target
 
@@ -32,6 +34,7 @@ FIGURE = re.compile(rf"^([A-Za-z][\w ()%.-]*?)\s+({NUMBER})(?:\s+(.*))?$")
 UNROUTED_NAME = re.compile(r"^unrouted net \S+$")
 DRC_HEAD = re.compile(r"^violation type: ")
 DRC_DETAIL = re.compile(r"^\s+(srcs:|comment:|bbox = )")
+OVERFLOW = re.compile(r"^\s+comment: capacity:(\d+) usage:(\d+) congestion:(\d+)$")
 TARGET = re.compile(r"^TARGET (\S+) (\S+) (\S+) (PASS|FAIL)(?: (.*))?$")
 TARGETS = re.compile(r"^TARGETS (\S+) (PASS|FAIL)(?: (\d+))?$")
 
@@ -163,6 +166,34 @@ def check_drc(gate, level, path):
         gate.passed(key, "no router DRC violation")
 
 
+def check_congestion(gate, level, path):
+    lines = read_lines(gate, path)
+    if lines is None:
+        return
+    edges = 0
+    counted = 0
+    tracks = 0
+    for line in lines:
+        if not line.strip():
+            continue
+        if DRC_HEAD.match(line):
+            edges += 1
+            continue
+        overflow = OVERFLOW.match(line)
+        if overflow:
+            counted += 1
+            tracks += int(overflow.group(3))
+        elif line.strip().startswith("comment:") or not DRC_DETAIL.match(line):
+            gate.broken(path, f"line not understood: {line.strip()!r}")
+    if counted != edges:
+        gate.broken(path, f"{edges} congested edges but {counted} overflow figures")
+    key = f"flow-{level}-overflow"
+    if edges:
+        gate.miss(key, f"{edges} gcells over the adjusted capacity by {tracks} tracks in all ({path})")
+    else:
+        gate.passed(key, "no gcell over the adjusted capacity")
+
+
 def check_routing(gate, level, path):
     lines = read_lines(gate, path)
     if lines is None:
@@ -226,7 +257,7 @@ def check_targets(gate, level, path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--pending", required=True)
-    for kind in ("slack", "drc", "routing", "targets"):
+    for kind in ("slack", "drc", "congestion", "routing", "targets"):
         parser.add_argument(f"--{kind}", action="append", default=[], metavar="LEVEL=PATH")
     arguments = parser.parse_args()
 
@@ -237,7 +268,8 @@ def main():
         print("GATE FAIL")
         return 1
 
-    checks = {"slack": check_slack, "drc": check_drc, "routing": check_routing, "targets": check_targets}
+    checks = {"slack": check_slack, "drc": check_drc, "congestion": check_congestion,
+              "routing": check_routing, "targets": check_targets}
     for kind, check in checks.items():
         for item in getattr(arguments, kind):
             level, separator, path = item.partition("=")
