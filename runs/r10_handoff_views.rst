@@ -218,7 +218,7 @@ The LEF obstructs M1 to M9 over the whole outline, pins and M9 supply
 straps included. The top's own flow reached the tile's pins through such an
 abstract, but a router or grid tool that honours obstructions over pins
 will not reach the M9 straps. The hand-off SDC of this run sourced the sign-off
-command's SDC helper for its port references. Since commit @SDCFIX@ the
+command's SDC helper for its port references. Since commit e4421e0 the
 hand-off SDC files are written by the SS views' session with the reference
 register that it picked named in place of the helper, and they read back in
 a session without it (reference ``g_core[24].u_port.res_data[14]`` on
