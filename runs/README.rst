@@ -5,8 +5,9 @@ Every run that decided something has a record beside this table.
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each
 level and is written by the sign-off command itself (``--record``). Slacks are
 in ps at SS unless a column says otherwise, with 5% derates and 30 ps of setup
-uncertainty. Hold is the worst of SS and FF. Area is the placed or routed cell
-area of the level's own cells.
+uncertainty. Hold is the worst of SS and FF. Overflow is the final global
+route's tracks over the adjusted capacity, where a record gives it. Area is
+the placed or routed cell area of the level's own cells.
 
 The runs are listed in the following table.
 
@@ -32,4 +33,7 @@ r09    both        synthesis at 2 and 4       n/a          n/a       n/a      n/
 r10    both        hand-off views, checks     n/a          n/a       n/a      n/a       n/a       n/a    n/a
 r11    both        final, worst paths         +7.1 flat    0         +7.9     n/a       n/a       n/a    n/a
 r12    both        synthesis, final counts    n/a          n/a       n/a      n/a       n/a       see    see r12
+r13    smelt_fpu   global route, 15421fb      +9.5         0         -0.6     10,897    n/a       70285  n/a
+r13    smelt_fpu   global route, run 8        -31.3        -502.9    -13.2    3,732     n/a       72131  n/a
+r13    smelt_fpu   routed repair, run 5       +1.2         0         +6.4     5,002     n/a       n/a    n/a
 =====  ==========  =========================  ===========  ========  =======  ========  ========  =====  ===========
