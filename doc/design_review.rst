@@ -83,8 +83,8 @@ The findings are given in the following table.
      - serious
      - req_tile is taken modulo TILES_PER_GROUP, tiles keep their numbers
        4g+t, and a missing tile reads as fenced with zero counts.
-     - none. The bench cannot override parameters, so no run covers
-       ``fold`` at 2 or 3 tiles a group.
+     - ``make bench-sizes``: all twelve runs at 2 and 3 tiles a group,
+       the fold included (run record r09)
    * - R8
      - A multiply through the FMA with a +0 addend gives +0 for -1.0 x +0 in
        RNE, and with -0 gives -0 for 1.0 x +0 in RDN.
