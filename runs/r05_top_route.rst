@@ -31,7 +31,7 @@ from a run of the same scripts in a scratch copy, with congestion allowed in
 the last global route and the sign-off command's extraction (timing and
 layout groups, which did not finish).
 
-Global routing without that allowance stops with GRT-0116. The router
+Global routing without that allowance stops on congestion. The router
 reports that 2,039 nets must cross the edge from (26.2, 0.0) to (88.3, 16.0)
 um in the south band under tiles 8 and 9, with 1,999 tracks across it. That
 is where the ports of cores 16 to 19, the west half of group 2's crossbar and
@@ -40,7 +40,7 @@ full. The detailed route made with congestion allowed ended with 839
 violations after five rounds, mostly M4 end-of-line keep-out (576), M4
 corner spacing (90) and V3/V4 cut spacing, at x = 30 to 50 um in both bands
 beside the stacked supply vias under the M7 straps. Extraction then refuses
-the shorts (RCX-0577), so no extracted top and no top GDS exist yet.
+the shorts, so no extracted top and no top GDS exist yet.
 
 Keeping cells from under the M7 straps, deeper port strips (5.4 to 8.1 um),
 padding around scan flops and more reserved capacity on M2 to M4 took the

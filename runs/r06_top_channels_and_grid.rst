@@ -69,5 +69,5 @@ the tiles' internal clock arrives 6.2 ps from it. The final netlist proves
 equal to the RTL.
 
 The ECO ends with 19 pins over their library's slew or load limit, the same
-19 as before it, which the router's repair leaves (RCX-0952). Not run in
+19 as before it, which the router's repair leaves. Not run in
 this record: the whole sign-off run of the top, which has its own record.
