@@ -269,13 +269,13 @@ flags F. In each cycle:
 
 Reset clears p and F. With this rule a replaying core at the pointer is
 granted as soon as it presents a grantable request, so no core is refused
-indefinitely while every core replays. The rule bounds the refusals of a
-core, not of one request. A core that presents newer requests to the same
-tile between its replays can be granted those while one request is refused
-again and again. A core that needs a bound for every request must present its oldest
-refused request to a tile before any newer request to that tile. The flags also hold the pointer on a
-core whose divide waits for div_ready, while other cores' grantable requests
-are still granted.
+indefinitely while every core replays. The rule bounds the refusals of a core,
+not of one request. A core that presents newer requests to the same tile
+between its replays can be granted those while one request is refused again
+and again. A core that needs a bound for every request must present its oldest
+refused request to a tile before any newer request to that tile. The flags
+also hold the pointer on a core whose divide waits for div_ready, while other
+cores' grantable requests are still granted.
 
 6.3 Counters
 ------------
