@@ -399,7 +399,10 @@ testbench's config and fence runs check it (run r07).
 Each core attached to the macro must replay every NACKed request with the same
 fields until it is accepted, keep its tags unique while in flight, resolve
 the DYN rounding mode before issue, take every result in the cycle in which it
-is shown and discard its requests in flight at a reset. The rules are those
+is shown and discard its requests in flight at a reset. A core that needs a bound on
+the refusals of every request must replay its oldest refused request to a
+tile before any newer request to that tile, since the arbitration bounds
+the refusals of a core and not of one request (Interface, section 6.2). The rules are those
 of the Smelt-FPU Interface, section 14.
 
 11 Hand-off Views
