@@ -115,7 +115,10 @@ $(TILE)/7_place.odb: $(TILE)/7_place.inputs
 $(TILE)/8_cts.odb: $(TILE)/8_cts.inputs
 	$(call timed,$(call tile_layout,cts,8_cts,$(TILE_CORNERS)),8_cts,$(TILE)/logs/8_cts.log)
 
+# Global route writes its congestion report only where it finds overflow,
+# so the stage starts from an empty one and an old report never survives.
 $(TILE)/9_1_groute.odb: $(TILE)/9_1_groute.inputs
+	@: > $(TILE)/reports/9_1_congestion.rpt
 	$(call timed,$(call tile_layout,groute,9_1_groute,$(TILE_CORNERS)),9_1_groute,$(TILE)/logs/9_1_groute.log)
 
 $(TILE)/9_2_route.odb: $(TILE)/9_2_route.inputs

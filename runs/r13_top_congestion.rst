@@ -155,9 +155,12 @@ The committed flow stays as it was at 15421fb, and the release is built on
 its layout, which signed off in r07 and which the flow rebuilds exactly at
 four threads. Its global route remains 10,897 tracks over the adjusted
 capacity, in 5,184 gcells. The report gate (``make ci-gate``) now reads
-each level's congestion report and lists both levels' overflow in
-``signoff/pending``: the top's as above and the tile's one track in one
-gcell. Detailed routing clears both with zero violations.
+each level's congestion report and lists the top's overflow in
+``signoff/pending``. Detailed routing clears it with zero violations. The
+tile's global route has no overflow. The router writes its congestion
+report only where it finds overflow, so each global-route stage now starts
+from an empty report, and a tile report left from an older flow (one track
+over in one gcell) was found that way.
 
 6 What Is Left
 --------------

@@ -63,7 +63,9 @@ $(TOP)/6_place.odb: $(TOP)/6_place.inputs
 $(TOP)/7_cts.odb: $(TOP)/7_cts.inputs
 	$(call timed,$(call top_layout,cts,7_cts,$(TOP_CORNERS)),7_cts,$(TOP)/logs/7_cts.log)
 
+# The congestion report starts empty, as the tile's does.
 $(TOP)/8_groute.odb: $(TOP)/8_groute.inputs
+	@: > $(TOP)/reports/8_congestion.rpt
 	$(call timed,$(call top_layout,groute,8_groute,$(TOP_CORNERS)),8_groute,$(TOP)/logs/8_groute.log)
 
 $(TOP)/9_route.odb: $(TOP)/9_route.inputs
