@@ -135,9 +135,8 @@ Passes to 0 violations     19               10               stopped after 5,
                                                              at 36,245
 Routed repair              3 rounds, all    27 rounds in 45  not reached
                            undone           min, stopped
-Pins at or over a slew     4 to 5           440 at the first n/a
-or load limit                               round, 232 at
-                                            the 27th
+Pins at or over a slew     4 to 5           440 in round 1,  n/a
+or load limit                               232 in round 27
 Setup at SS after repair   +37.2 ps         +1.2 ps          n/a
 =========================  ===============  ===============  =================
 
