@@ -464,7 +464,7 @@ The runs behind the figures are given in the following table. All are on the
 layout of commit 15421fb with the bench of commit fc89886. The tile run is
 that of commit fc89886, on the tile layout that the top holds. The
 sign-off runs of Release 1.0 (run record r14), on the same layouts with the
-bench of commit 307b170, gave the same figures as r07 and the tile run.
+bench of commit 02fe19b, gave the same figures as r07 and the tile run.
 
 ========== ======================================================================
 Run        What it is

@@ -7,7 +7,7 @@ committed flow made from that commit at four threads. The tile's layout is
 the one its flow has built since commit fc89886, and the top's the one
 first built at 15421fb. A rebuild of the top from the committed files gave
 the same DEF, netlist and stage databases byte for byte before the run, and
-so did CI's clean clone (section 3). The bench is the one of commit 307b170,
+so did CI's clean clone (section 3). The bench is the one of commit 02fe19b,
 with the stated divider count, the cases where requests meet and the
 define for TILES_PER_GROUP.
 
