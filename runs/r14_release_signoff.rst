@@ -95,6 +95,12 @@ netlist of both levels, the tile's LEF and SS Liberty, and the top's
 synthesized netlist of an earlier clean clone (commit bc12181) equal the
 build's byte for byte, so the runs above are on the layout that a clean
 checkout builds. The GDS files carry the time they were written, so their
-checksums change with every rebuild. ``make signoff`` as a whole was not
+checksums change with every rebuild. In CI's clone of bf4d640 both GDS files
+have the same records as the build's once the dates of the library and
+structure headers are left out (1,721,233 records of the tile and
+18,119,790 of the top, compared by a throwaway script). With the two runs'
+reports copied in, ``make handoff`` and ``make check-views`` passed in that
+clone as well, and its manifest names the two GDS files as the only inputs
+that differ from the runs'. ``make signoff`` as a whole was not
 run from a clean checkout for this release, since it would take about
 three hours after the flow.
