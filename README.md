@@ -95,6 +95,9 @@ Open (`doc/release.rst` lists each with its reason):
 - The worst-path analysis (r11) found the next 20 ps of the tile's FMA
   path in threshold swaps of 110 cells a tile, not applied because it
   would change the tile's views and with them the whole top layout.
+- `make signoff` as a whole was not run from a clean checkout of the
+  release. CI's clean clone rebuilt the same DEF, netlists and GDS records
+  (r14), and the GDS files differ from build to build in their dates.
 
 ## Layout of the repository
 
