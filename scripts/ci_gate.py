@@ -147,18 +147,30 @@ def check_slack(gate, level, path):
         gate.broken(path, "no slack figure in the report")
 
 
-def check_drc(gate, level, path):
+def read_violations(gate, path):
+    """Entries of a report in the router's violation format: their count and
+    their detail lines, or None for the count when the report can't be read."""
     lines = read_lines(gate, path)
     if lines is None:
-        return
-    violations = 0
+        return None, []
+    entries = 0
+    details = []
     for line in lines:
         if not line.strip():
             continue
         if DRC_HEAD.match(line):
-            violations += 1
-        elif not DRC_DETAIL.match(line):
+            entries += 1
+        elif DRC_DETAIL.match(line):
+            details.append(line)
+        else:
             gate.broken(path, f"line not understood: {line.strip()!r}")
+    return entries, details
+
+
+def check_drc(gate, level, path):
+    violations, _ = read_violations(gate, path)
+    if violations is None:
+        return
     key = f"flow-{level}-drc"
     if violations:
         gate.miss(key, f"{violations} router DRC violations ({path})")
@@ -167,23 +179,19 @@ def check_drc(gate, level, path):
 
 
 def check_congestion(gate, level, path):
-    lines = read_lines(gate, path)
-    if lines is None:
+    edges, details = read_violations(gate, path)
+    if edges is None:
         return
-    edges = 0
     counted = 0
     tracks = 0
-    for line in lines:
-        if not line.strip():
-            continue
-        if DRC_HEAD.match(line):
-            edges += 1
+    for line in details:
+        if not line.strip().startswith("comment:"):
             continue
         overflow = OVERFLOW.match(line)
         if overflow:
             counted += 1
             tracks += int(overflow.group(3))
-        elif line.strip().startswith("comment:") or not DRC_DETAIL.match(line):
+        else:
             gate.broken(path, f"line not understood: {line.strip()!r}")
     if counted != edges:
         gate.broken(path, f"{edges} congested edges but {counted} overflow figures")
