@@ -351,7 +351,7 @@ path_session = PATHS_LEVEL=$(1) PATHS_CORNERS="$(2)" PATHS_REPORT=$(PATHS)/$(3).
                grep -E '^PATHS' $(PATHS)/$(3).log || { echo "PATHS $(3) no verdict, see $(PATHS)/$(3).log"; status=1; };
 
 .PHONY: path-classes
-path-classes: scripts/path_classes.tcl $(PATHS_TILE_DB) $(PATHS_TOP_DB) $(PATHS_TILE_LIB) \
+path-classes: scripts/path_classes.tcl scripts/flat_sdc.tcl $(PATHS_TILE_DB) $(PATHS_TOP_DB) $(PATHS_TILE_LIB) \
               $(PATHS_TILE_LIB:_ss.lib=_ff.lib) $(PATHS_FLAT_INPUTS)
 	@mkdir -p $(PATHS)
 	@status=0; \

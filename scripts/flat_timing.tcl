@@ -116,38 +116,10 @@ if {$partial > 0} {
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
-# The SDC counts the port budgets from the mean clock arrival at the
-# registers. In the top's own timing each tile is a macro whose registers
-# take no part, so they are hidden from the SDC's helper while it reads.
-# Counted in, they move the reference wherever the tiles' tree and the
-# top's differ, and the port checks no longer match the top's own run.
-proc top_registers {command args} {
-    set prefixes [lmap tile $::tiles { string cat [get_full_name $tile] / }]
-    set kept {}
-    foreach pin [$command {*}$args] {
-        set name [get_full_name $pin]
-        if {[lsearch -exact $prefixes [string range $name 0 [string first / $name]]] < 0} {
-            lappend kept $pin
-        }
-    }
-    return $kept
-}
-
-set hidden {}
-foreach command {::sta::all_registers ::all_registers} {
-    if {[info commands $command] ne ""} {
-        rename $command ${command}_flat
-        proc $command args "top_registers ${command}_flat {*}\$args"
-        lappend hidden $command
-    }
-}
+source [file join [file dirname [info script]] flat_sdc.tcl]
 set ::clock_tree_built 1
-set status [catch {read_sdc $::env(FLAT_SDC)} message]
-foreach command $hidden {
-    rename $command ""
-    rename ${command}_flat $command
-}
-if {$status} {
+set message [read_flat_sdc $::env(FLAT_SDC) $tiles]
+if {$message ne ""} {
     give_up "constraints: $message"
 }
 set_propagated_clock [all_clocks]

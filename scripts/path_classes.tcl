@@ -83,30 +83,9 @@ if {$level ne "flat"} {
     }
     read_spef $::env(PATHS_SPEF)
 
-    set tile_prefixes [lmap tile [get_cells -hierarchical -filter "ref_name == $tile_master"] {
-        string cat [get_full_name $tile] /
-    }]
-    proc top_registers {command args} {
-        lmap pin [$command {*}$args] {
-            set name [get_full_name $pin]
-            if {[lsearch -exact $::tile_prefixes [string range $name 0 [string first / $name]]] >= 0} continue
-            set pin
-        }
-    }
-    set hidden {}
-    foreach command {::sta::all_registers ::all_registers} {
-        if {[info commands $command] ne ""} {
-            rename $command ${command}_flat
-            proc $command args "top_registers ${command}_flat {*}\$args"
-            lappend hidden $command
-        }
-    }
-    set status [catch {read_sdc $::env(PATHS_SDC)} message]
-    foreach command $hidden {
-        rename $command ""
-        rename ${command}_flat $command
-    }
-    if {$status} {
+    source [file join [file dirname [info script]] flat_sdc.tcl]
+    set message [read_flat_sdc $::env(PATHS_SDC) [get_cells -hierarchical -filter "ref_name == $tile_master"]]
+    if {$message ne ""} {
         give_up "constraints: $message"
     }
     set_propagated_clock [all_clocks]
