@@ -77,7 +77,7 @@ FLAT_CORNERS := ss ff
 FLAT_INPUTS  := $(FLAT)/smelt_fpu.v $(FLAT)/fpu_tile.v $(FLAT)/smelt_fpu.spef $(FLAT)/fpu_tile.spef
 
 .PHONY: flat-timing
-flat-timing: $(FLAT_INPUTS) scripts/flat_timing.tcl
+flat-timing: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/flat_sdc.tcl
 	@status=0; \
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	    log=$(FLAT)/timing_$${mode}_$${corner}.log; \
