@@ -23,11 +23,11 @@ SIGNOFF PASS on commit `6fd6cea` (run record r14, figures in
 `runs/signoff.csv`), and the project's own checks pass on the same build.
 Every figure below comes from that commit and its build, whose layout the
 committed flow rebuilds exactly (first built at `15421fb`). Later commits
-change documents, run records, the pending list and the make rules that empty
-each global-route stage's congestion report first, none of them an input of
-the sign-off runs (the hand-off manifest of commit bf4d640 finds every
-recorded input unchanged). The hand-off views are built by `make handoff` and
-checked by `make check-views`.
+change documents, run records, the pending list, the make rules that empty
+each global-route stage's congestion report first and the project's own check
+scripts, none of them an input of the sign-off runs (the hand-off manifest of
+commit bf4d640 finds every recorded input unchanged). The hand-off views are
+built by `make handoff` and checked by `make check-views`.
 
 ## Targets against measured results
 
