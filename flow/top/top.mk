@@ -102,6 +102,16 @@ $(TOP)/smelt_fpu_congestion.png: $(TOP)/8_groute.odb scripts/congestion_map.py
 	python3 scripts/congestion_map.py $(TOP)/reports/8_congestion.rpt $(TOP)/8_groute.def $@ 3 \
 	    > $(TOP)/reports/8_congestion_map.txt
 
+# Nets across the bands at every 10 um against the bands' horizontal
+# tracks, at global route
+.PHONY: band-cut
+band-cut: $(TOP)/reports/band_cut.rpt
+
+$(TOP)/reports/band_cut.rpt: $(TOP)/8_groute.odb scripts/band_cut.tcl
+	@$(top_env) CUT_STAGE=8_groute $(call layout,scripts/band_cut.tcl,$(TOP)/logs/band_cut.log) \
+	    || { tail -3 $(TOP)/logs/band_cut.log; exit 1; }
+	@cat $@
+
 top_check = $(top_env) CHECK_STAGE=$(1) \
             $(call layout,$(TOP_FLOW)/check_top_floorplan.tcl,$(TOP)/logs/check_$(1).log)
 
