@@ -408,6 +408,42 @@ prove-tile-8-edge:
 	echo "PROOF tile_8 divider-edge $${status:-NO-STATUS}"; [ "$$status" = PASS ]
 
 # ----------------------------------------------------------------------------
+# Proof of the divider's RUP tininess mutant
+# ----------------------------------------------------------------------------
+# Equivalence gave no answer on top mutant 5, because the argument needs the
+# divide recurrence. The open model checker proves it on the divider by
+# induction, with invariants of the recurrence, and the cover runs show the
+# changed term's corner reached from reset. Line 60 of the round unit is
+# changed as the sign-off draw changes it, and the copy fails unless exactly
+# that line and the module name differ.
+UNDERFLOW_PROOF   := build/proofs/top_5_divider
+UNDERFLOW_LINE    ?= 60
+UNDERFLOW_FROM    ?= RM_RUP:  unshifted_round_up = unshifted_inexact \& ~sign;
+UNDERFLOW_TO      ?= RM_RUP:  unshifted_round_up = unshifted_inexact \& 1'"'"'b1;
+UNDERFLOW_TIMEOUT ?= 900
+
+.PHONY: prove-top-5-divider
+prove-top-5-divider:
+	@rm -rf $(UNDERFLOW_PROOF) && mkdir -p $(UNDERFLOW_PROOF)
+	@sed -e 's/^module divsqrt_round (/module divsqrt_round_mutant (/' -e '$(UNDERFLOW_LINE)s/$(UNDERFLOW_FROM)/$(UNDERFLOW_TO)/' \
+	    rtl/divsqrt_round.v > $(UNDERFLOW_PROOF)/divsqrt_round_mutant.v
+	@sed -e 's/^module divsqrt (/module divsqrt_mutant (/' -e 's/^    divsqrt_round u_round (/    divsqrt_round_mutant u_round (/' \
+	    rtl/divsqrt.v > $(UNDERFLOW_PROOF)/divsqrt_mutant.v
+	@test "$$(diff rtl/divsqrt_round.v $(UNDERFLOW_PROOF)/divsqrt_round_mutant.v | grep '^[0-9]' | tr '\n' ' ')" = "5c5 $(UNDERFLOW_LINE)c$(UNDERFLOW_LINE) " \
+	    || { echo "mutant copy of rtl/divsqrt_round.v: expected the module name and line $(UNDERFLOW_LINE) to change"; exit 1; }
+	@test "$$(diff rtl/divsqrt.v $(UNDERFLOW_PROOF)/divsqrt_mutant.v | grep -c '^>')" = 2 \
+	    || { echo "mutant copy of rtl/divsqrt.v: expected the module name and the round unit to change"; exit 1; }
+	@cd tb/proofs && status=0; \
+	for task in prove cover corner; do \
+	    start=$$(date +%s); \
+	    timeout $(UNDERFLOW_TIMEOUT) sby -f -d ../../$(UNDERFLOW_PROOF)/$$task divsqrt_underflow.sby $$task \
+	        > ../../$(UNDERFLOW_PROOF)/$$task.log 2>&1; \
+	    verdict=$$(cut -d' ' -f1 ../../$(UNDERFLOW_PROOF)/$$task/status 2>/dev/null); \
+	    echo "PROOF top_5 divider-$$task $${verdict:-NO-STATUS} $$(( $$(date +%s) - start ))s"; \
+	    [ "$$verdict" = PASS ] || status=1; \
+	done; exit $$status
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 # The block's LEF, netlist, parasitics and timing models are written from
