@@ -86,9 +86,13 @@ project's proofs (run record r08). The following table gives each.
 ========================== ===================================================================
 Mutant                     State
 ========================== ===================================================================
-top 5, divsqrt_round.v:60  no test and no proof. Equivalence gave no answer after 1,218 s.
-                           The argument that no two 24-bit significands reach the changed term
-                           rests on the divider's recurrence, which no tool checked.
+top 5, divsqrt_round.v:60  proved on the divider by induction with the open model checker
+                           (equivalence gave no answer). The divider and its mutant agree in
+                           ready, done and result, and in flags while done is high after a
+                           reset (r16, commit a843b02). That the tile's reset clears the
+                           divider, that its inputs change only after rising edges and that
+                           the tile shows its flags only with out_valid rest on reading the
+                           RTL.
 top 13, fma_adder.v:48     proved equivalent on a harness that joins the FMA's multiplier and
                            aligner to its adder. That the S1 registers load only from that
                            logic rests on reading the RTL.
@@ -117,6 +121,9 @@ not mended in this release.
   the NACKs of a core, not of one request. The interface now states the
   replay order that bounds every request, and the bench's cores do not
   keep to it.
+- The divider's tininess round-up is never taken. No quotient rounds up to
+  the smallest normal, which the proof of top mutant 5 shows (r16), so any
+  mutant confined to that logic survives the bench.
 - The top's static drop uses 1.11% of its 1.2% share, so the grid has no
   straps to spare.
 - The hold slack of the request inputs at FF is 9.4 ps against the

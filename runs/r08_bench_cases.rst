@@ -136,7 +136,8 @@ Equivalence on the masked tile found the one differing point (UF of the
 result register) with the registers paired but no run from reset that
 reaches it (``make prove-top-5``: INCONCLUSIVE, exit 2, after 1,218 s). The
 argument needs the divider's recurrence to be correct, which neither tool
-was given, so mutant 5 remains a survivor with an argument only.
+was given, so mutant 5 remains a survivor with an argument only. Run record
+r16 later proved it on the divider by induction.
 
 The following table gives the survivors before and after this run.
 

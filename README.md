@@ -86,8 +86,9 @@ Open (`doc/release.rst` lists each with its reason):
   (pending, r13). Detailed routing clears it. The best of nine attempts
   left 3,732 tracks but could not be routed without pins over their slew
   and load limits.
-- Mutant survivors: top 13 and tile 8 are proved by the project's own
-  proofs, top 5 has no test and no proof (r08). Sign-off lists all three.
+- Mutant survivors: all three are proved by the project's own proofs
+  (r08, r16), each with a step from the proved unit to its level that
+  rests on reading the RTL. Sign-off lists all three.
 - The top's static drop leaves less than 0.1% of its 1.2% share.
 - A request can be refused many times in a row while its core's newer
   requests to the same tile win (r09). The arbitration bounds the NACKs of
