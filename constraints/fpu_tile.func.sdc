@@ -36,10 +36,10 @@ set outside [at_mean_arrival core_clk]
 # ----------------------------------------------------------------------------
 # Issue interface (west)
 # ----------------------------------------------------------------------------
-# The top's arbiter and split crossbar take 780 ps of the cycle, as placed, so
-# the tile keeps its input register beside these pins.
+# The top's arbiter and split crossbar take 760 ps of the cycle, so the tile
+# keeps its input register beside these pins.
 set issue_inputs [get_ports {in_valid in_opcode* in_rm* in_operand_* in_tag* in_core*}]
-set_input_delay {*}$outside -max 780 $issue_inputs
+set_input_delay {*}$outside -max 760 $issue_inputs
 set_input_delay {*}$outside -min 0   $issue_inputs
 
 set issue_status [get_ports {issue_ready div_ready}]

@@ -438,8 +438,8 @@ top's paths in the following table, where wire costs about 0.5 ps a micron.
 =============================== ========== ============== ========== ==================
 Path                            Tile out   Top            Tile in    Top length
 =============================== ========== ============== ========== ==================
-port register to input register            780 ps         172 ps     about 400 um
-issue_ready to input register   152 ps     628 ps         172 ps     430 to 520 um
+port register to input register            760 ps         192 ps     about 400 um
+issue_ready to input register   152 ps     608 ps         192 ps     430 to 520 um
 writeback loop to out_pop       152 ps     548 ps         252 ps     about 350 um loop
 queue head data to result port  252 ps     700 ps                    about 300 um
 fence_req, rst_n                           600 ps         352 ps     about 200 um
@@ -449,14 +449,18 @@ fenced to arbiter               352 ps     600 ps                    about 200 u
 Each tile column includes clock-to-Q and the setup and uncertainty of its
 register, and each top column runs from register or pin to pin or register.
 The first placed top reached the tiles' issue pins at up to 725.6 ps after the
-port register's clock (run r03), so the issue split gives the top 780 ps and
-the tile keeps SLVT input registers beside its west-edge pins.
+port register's clock (run r03), and the split first gave the top 780 ps. In
+flat timing of the released layout (commit 15421fb) the top reached them with
+73.9 ps to spare, while the tile's issue input paths held its setup at 1.1 ps
+(run record "Worst paths at the tile, the top and flat timing", section 5.1).
+The split therefore gives the top 760 ps, which leaves it about 54 ps, and the
+tile keeps SLVT input registers beside its west-edge pins.
 The tile port budgets that follow are given in the following table.
 
 ============================================== ======================= =========================
 Tile ports                                     Outside the tile        Inside the tile
 ============================================== ======================= =========================
-in_valid, in_opcode, in_rm, in_operand_*,      input delay 780 ps      172 ps, pin to input
+in_valid, in_opcode, in_rm, in_operand_*,      input delay 760 ps      192 ps, pin to input
 in_tag, in_core                                                        register
 out_pop                                        input delay 700 ps      252 ps, pop to queue
 fence_req, rst_n                               input delay 600 ps      352 ps

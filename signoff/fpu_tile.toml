@@ -27,7 +27,7 @@ sdc  = ["constraints/fpu_tile.shift.sdc"]
 [[timing.port]]
 name     = ["in_*"]
 modes    = ["func"]
-input_ns = [0.0, 0.780]
+input_ns = [0.0, 0.760]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 5.0
 

@@ -91,7 +91,7 @@ set report_paths       10
 # Latest arrival at the tile pins that the tile's own constraints allow, in
 # ps from the clock edge (the tile's input delays).
 set tile_pin_budgets {
-    in_*       780
+    in_*       760
     out_pop    700
     fence_req  600
     rst_n      600
