@@ -13,16 +13,19 @@ set block    [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 set swapped 0
+set fast    0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     foreach {plain scan} $scan_swap {
         if {![string match ${plain}_* $master]} continue
         set name [$inst getName]
-        # The issue input register takes the low-threshold twin. Its input
-        # paths must fit both the late input budget at SS and the hold check
-        # at FF, and the shorter setup widens that window.
-        if {[regexp $input_registers [lindex [split [string map {\\ ""} $name] .] end]]} {
-            set master [regsub {_(L|R|SL)$} $master _$input_vt]
+        # The port registers of the tightest budgets and the launch registers
+        # of the slowest internal paths take the low-threshold twin. An input
+        # register must fit both the late input budget at SS and the hold
+        # check at FF, and the shorter setup widens that window.
+        if {[regexp $fast_registers [lindex [split [string map {\\ ""} $name] .] end]]} {
+            set master [regsub {_(L|R|SL)$} $master _$fast_vt]
+            incr fast
         }
         set twin [$database findMaster [string map [list $plain $scan] $master]]
         set nets {}
@@ -44,6 +47,7 @@ global_connect
 
 set report [open $build/reports/5_scan.rpt w]
 puts $report [format "%-16s %6d" "flops swapped" $swapped]
+puts $report [format "%-16s %6d" "of them $fast_vt" $fast]
 close $report
 
 save_stage 5_scan

@@ -46,8 +46,13 @@ set scan_strip         0.54
 set scan_swap          {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_out_gate      AND2x2_ASAP7_75t_R
 set scan_out_buffer    BUFx2_ASAP7_75t_R
-set input_registers    {^ir_}
-set input_vt           SL
+
+# Registers that take the SL twin at the swap, by the last part of their
+# name: the issue input registers, the result queue's head valid and core
+# field (out_valid, out_core), and the FMA's s2_magnitude and the divider's
+# remainder, which launch the tile's slowest internal paths.
+set fast_registers     {^(ir_|head_valid\$|head_entry\[[0-2]\]|s2_magnitude\[|remainder\[)}
+set fast_vt            SL
 
 # ----------------------------------------------------------------------------
 # Bit slice
@@ -98,6 +103,18 @@ set hold_dont_use      {BUF*_ASAP7_75t_L BUF*_ASAP7_75t_R}
 # ----------------------------------------------------------------------------
 set groute_adjustment  0.25
 set route_iterations   64
+
+# FMA exponent chain from s2_magnitude[3] through the s2_zero_count compare,
+# by synthesized name and cell kind. The names belong to the netlist that
+# the present RTL and constraints give.
+set routed_fast_cells {
+    _12625_  INVx1
+    _12627_  AO32x1
+    _12628_  AO32x1
+    _12634_  AO32x1
+    _12635_  AO32x1
+    _12636_  AND2x2
+}
 
 # ----------------------------------------------------------------------------
 # Finish
