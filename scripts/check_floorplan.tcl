@@ -10,6 +10,7 @@ source $::env(CHECK_SETTINGS)
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
+set target_outline      {31.32 62.64}
 set target_utilization  72.0
 set utilization_window  2.0
 set tile_top_layer      M5
@@ -70,8 +71,11 @@ if {$scan_chains != $chains_per_tile} {
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
+lassign $target_outline target_width target_height
 if {[$die dy] != 2 * [$die dx]} {
     fail outline "die is [um [$die dx]] x [um [$die dy]] um, not 1:2"
+} elseif {abs([um [$die dx]] - $target_width) > 1e-6 || abs([um [$die dy]] - $target_height) > 1e-6} {
+    fail outline "die is [um [$die dx]] x [um [$die dy]] um, the frozen outline is $target_width x $target_height um"
 } else {
     pass outline "die [um [$die dx]] x [um [$die dy]] um"
 }

@@ -44,21 +44,12 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The die is aspect_ratio (a) times as tall as it is wide. With a margin m
-# around a core of width w, the core is a(w + 2m) - 2m tall, so w solves
-# a w^2 + 2m(a - 1) w = A. The core width is rounded up to whole rows
-# (0.27 um), which keeps both core sides on the site and row grid.
-set core_target [expr {($cell_area + $scan_area) / $utilization}]
-set a           $aspect_ratio
-set m           $core_margin
-set core_width  [expr {(-2 * $m * ($a - 1) + sqrt(4 * $m * $m * ($a - 1) ** 2 + 4 * $a * $core_target)) / (2 * $a)}]
-set core_width  [expr {ceil($core_width / $row_height - 1e-9) * $row_height}]
-set die_width   [expr {$core_width + 2 * $m}]
-set die_height  [expr {$a * $die_width}]
+set die_height  [expr {$aspect_ratio * $die_width}]
 
 initialize_floorplan -site $site \
     -die_area  [list 0 0 $die_width $die_height] \
-    -core_area [list $m $m [expr {$die_width - $m}] [expr {$die_height - $m}]]
+    -core_area [list $core_margin $core_margin \
+        [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 set_routing_layers -signal $routing_layers -clock $clock_layers

@@ -8,6 +8,10 @@ set dont_use           {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* ICG* DHL
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
+# The outline was fixed at RTL freeze from the netlist of that time at 72%
+# utilization. A later netlist changes the utilization, never the outline
+# that the top is built around.
+set die_width          31.32
 set utilization        0.72
 set aspect_ratio       2.0
 set core_margin        0.54
