@@ -8,7 +8,10 @@ open_stage 6_bitslice.odb
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
-global_placement -timing_driven -density $place_density \
+# Routability also drives the placer, because timing alone left the
+# multiplier's rows west of the product columns one track over the global
+# router's adjusted capacity.
+global_placement -timing_driven -routability_driven -density $place_density \
     -pad_left $place_pad_left -pad_right $place_pad_right
 
 # ----------------------------------------------------------------------------
