@@ -220,7 +220,10 @@ The first synthesis gave 9,475 cells and 1,220.8 um². The current RTL gives
 9,839 cells and 1,250.1 um², and the scan flops and taps add 91.6 um². At 72%
 utilization that needs a core of 1,861.6 um², which at 1:2 is 30.24 x 61.56
 um (228 rows of 0.27 um). With a 0.54 um margin the tile outline is
-31.32 x 62.64 um. Tiles are logic-only and route on M1 to M5.
+31.32 x 62.64 um. Tiles are logic-only and route on M1 to M5. Synthesis
+against the 760 ps issue budget of section 11.2 gives 9,654 cells and
+1,230.7 um², which fill the same outline to 71.0% at the floorplan (run
+record "Tile setup margin", commit b538f8c).
 
 Each tile's request pins lie on its west edge and its result pins on its east
 edge, both on M4 and in bit order, so bit i of every operand and of the result
