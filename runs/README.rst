@@ -38,4 +38,5 @@ r13    smelt_fpu   global route, run 8        -31.3        -502.9    -13.2    3,
 r13    smelt_fpu   routed repair, run 5       +1.2         0         +6.4     5,002     n/a       n/a    n/a
 r14    fpu_tile    final, release sign-off    +1.75        0         +4.78    0         0         10937  1,423.7
 r14    smelt_fpu   final, release sign-off    +42.0        0         +7.8     10,897    0         70285  8,788.8
+r15    fpu_tile    final, sign-off            +7.21        0         +6.71    0         0         10602  1,397.2
 =====  ==========  =========================  ===========  ========  =======  ========  ========  =====  ===========
