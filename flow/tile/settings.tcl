@@ -16,7 +16,6 @@ set utilization        0.72
 set aspect_ratio       2.0
 set core_margin        0.54
 set site               asap7sc7p5t
-set row_height         0.270
 set site_width         0.054
 set tap_cell           TAPCELL_ASAP7_75t_R
 set tap_distance       25
