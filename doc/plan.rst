@@ -220,7 +220,10 @@ The first synthesis gave 9,475 cells and 1,220.8 um². The current RTL gives
 9,839 cells and 1,250.1 um², and the scan flops and taps add 91.6 um². At 72%
 utilization that needs a core of 1,861.6 um², which at 1:2 is 30.24 x 61.56
 um (228 rows of 0.27 um). With a 0.54 um margin the tile outline is
-31.32 x 62.64 um. Tiles are logic-only and route on M1 to M5.
+31.32 x 62.64 um. Tiles are logic-only and route on M1 to M5. Synthesis
+against the 760 ps issue budget of section 11.2 gives 9,654 cells and
+1,230.7 um², which fill the same outline to 71.0% at the floorplan (run
+record "Tile setup margin", commit b538f8c).
 
 Each tile's request pins lie on its west edge and its result pins on its east
 edge, both on M4 and in bit order, so bit i of every operand and of the result
@@ -438,8 +441,8 @@ top's paths in the following table, where wire costs about 0.5 ps a micron.
 =============================== ========== ============== ========== ==================
 Path                            Tile out   Top            Tile in    Top length
 =============================== ========== ============== ========== ==================
-port register to input register            780 ps         172 ps     about 400 um
-issue_ready to input register   152 ps     628 ps         172 ps     430 to 520 um
+port register to input register            760 ps         192 ps     about 400 um
+issue_ready to input register   152 ps     608 ps         192 ps     430 to 520 um
 writeback loop to out_pop       152 ps     548 ps         252 ps     about 350 um loop
 queue head data to result port  252 ps     700 ps                    about 300 um
 fence_req, rst_n                           600 ps         352 ps     about 200 um
@@ -449,14 +452,18 @@ fenced to arbiter               352 ps     600 ps                    about 200 u
 Each tile column includes clock-to-Q and the setup and uncertainty of its
 register, and each top column runs from register or pin to pin or register.
 The first placed top reached the tiles' issue pins at up to 725.6 ps after the
-port register's clock (run r03), so the issue split gives the top 780 ps and
-the tile keeps SLVT input registers beside its west-edge pins.
+port register's clock (run r03), and the split first gave the top 780 ps. In
+flat timing of the released layout (commit 15421fb) the top reached them with
+73.9 ps to spare, while the tile's issue input paths held its setup at 1.1 ps
+(run record "Worst paths at the tile, the top and flat timing", section 5.1).
+The split therefore gives the top 760 ps, which leaves it about 54 ps, and the
+tile keeps SLVT input registers beside its west-edge pins.
 The tile port budgets that follow are given in the following table.
 
 ============================================== ======================= =========================
 Tile ports                                     Outside the tile        Inside the tile
 ============================================== ======================= =========================
-in_valid, in_opcode, in_rm, in_operand_*,      input delay 780 ps      172 ps, pin to input
+in_valid, in_opcode, in_rm, in_operand_*,      input delay 760 ps      192 ps, pin to input
 in_tag, in_core                                                        register
 out_pop                                        input delay 700 ps      252 ps, pop to queue
 fence_req, rst_n                               input delay 600 ps      352 ps
