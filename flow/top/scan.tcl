@@ -13,15 +13,22 @@ set block       [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 array set swapped {}
+set fast 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     foreach {plain scan} $scan_swap {
         if {![string match ${plain}_* $master]} continue
+        set name [$inst getName]
+        # The arbiters' pointer registers end the worst arbitration paths,
+        # so they take the low-threshold twin for its shorter setup.
+        if {[regexp $fast_registers [lindex [split [string map {\\ ""} $name] .] end]]} {
+            set master [regsub {_(L|R|SL)$} $master _$fast_vt]
+            incr fast
+        }
         set twin [$database findMaster [string map [list $plain $scan] $master]]
         if {$twin eq "NULL"} {
             error "no scan twin for $master"
         }
-        set name [$inst getName]
         set nets {}
         foreach pin {CLK D QN} {
             lappend nets $pin [[$inst findITerm $pin] getNet]
@@ -58,8 +65,12 @@ foreach master [lsort [array names swapped]] {
 }
 puts $report [format "%-24s %6d" "flops swapped" $total]
 puts $report [format "%-24s %6d" "flops left plain" $plain]
+puts $report [format "%-24s %6d" "flops taken $fast_vt" $fast]
 close $report
 
+if {$fast == 0} {
+    error "no register matches $fast_registers"
+}
 if {$plain} {
     error "$plain registers are not scan flops"
 }

@@ -73,6 +73,8 @@ set scan_swap          {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set tile_chains        2
 set scan_strip         2.16
 set lockup_cell        DLLx1_ASAP7_75t_R
+set fast_registers     {^pointer_upper\[}
+set fast_vt            SL
 set scan_out_gate      AND2x2_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
