@@ -176,3 +176,110 @@ The next steps are a supply grid whose stacks do not stand on every rail in
 the bands, with its connection checked before the drop, and layer
 assignment of the long nets that keeps their pins' ways free, judged by the
 routed repair's count of pins over limits as well as by global route.
+
+7 Attempts After the Release
+----------------------------
+
+Ten more attempts were made from the release's floorplan, each from
+placement through global route at four threads. Runs 10 to 17 used the
+release's tile views, and runs 18 and 19 the tile of r15 with the top's
+pointer registers in SL. The following table gives them. Tracks are those
+over the adjusted capacity at the end of stage 8_groute, and the slacks
+those of its report.
+
+====  ==========================================================  ======  ======  =========  ========
+Run   Change                                                      Edges   Tracks  SS setup   FF hold
+====  ==========================================================  ======  ======  =========  ========
+rel   release flow                                                8,800   10,897  +9.5       -0.6
+10    each tile's join gates in its channel beside the issue pins n/a     20,706  -163.1 at  n/a
+                                                                                  the tree
+11    placement wires at the routed layer mix (below)             n/a     10,803  +4.1       +8.2
+12    11 with run 5's long nets on M4-M7 and spread repair        4,913   5,526   -19.9      +7.1
+13    12 with every second band and spine via stack left out      2,292   2,487   -13.9      +6.7
+14    13 at a placement density of 0.50                           2,127   2,328   -25.3      +5.1
+15    14 with long nets from 20 um                                1,830   1,975   -1.7       +7.3
+16    13 at 0.45 with long nets from 15 um                        2,866   3,142   +0.7       +8.0
+17    14 with long nets from 10 um                                1,800   1,893   -4.5       +8.9
+18    17 on the r15 tile, pointer registers in SL                 1,742   1,849   -2.7       +6.7
+19    18 with every via stack                                     2,953   3,439   -5.8       +4.0
+====  ==========================================================  ======  ======  =========  ========
+
+Run 10 moved the join, the last gate of each tile's request path, into
+the tile's channel beside its issue pins, so that the half that crosses
+the group could reach it over the tile row on M6. Over the tiles the
+router has seven tracks a gcell, on M6 alone, and the crossing halves of
+two groups filled them. The half muxes followed the joins out of the band,
+so each grant's select tree grew to nine buffers (230 ps), and placement
+ended at -122.3 ps. Global route stopped on congestion (GRT-0116).
+
+Run 11 estimated placement's wires with 22.4 ohm and 0.170 fF a micron, the
+mean of the release's routed wires weighted by their length on each layer
+(M2 124 mm, M3 190, M4 190, M5 149, M6 255, M7 187), in place of the
+platform's 32.3 ohm. Repair then added 13,574 fewer cells (62,162 top cells
+at global route), and the overflow stayed at 10,803 tracks. The buffers
+are therefore not what sets the overflow, contrary to the estimate of
+section 1, which took away the port and hold buffers too.
+
+``make band-cut`` counts the nets whose pins lie on both sides of a
+vertical cut with at least one pin in a band, every 10 um, and sets them
+against the band's horizontal tracks less the router's reserve (762.6 in
+the south band, 760.4 in the north). On the release layout the count
+reaches 90 to 106% of that capacity at x = 50 to 100 um and 230 to 280 um,
+in both bands, before any track is lost to a via stack or a pin. The
+following lines are from its report.
+
+.. code-block:: text
+
+   band   layer    tracks  reserve  adjusted
+   south  all        1064              762.6
+   south      50.0      461      302      763      100%
+   south      90.0      506      240      746       98%
+   south     260.0      487      288      775      102%
+   north     100.0      462      325      787      103%
+   north     260.0      482      323      805      106%
+
+Of the 746 nets at x = 90 um in the south band, 560 have every pin in the
+band, and nearly all of these are two-pin segments between repair
+buffers, 10 to 80 um long. About 620 crossings are needed there by the
+architecture (four 109-bit halves and four 42-bit result buses), and
+about 100 to 150 across the die come from consecutive buffers of one path
+that cross the same cut.
+
+Leaving out every second band and spine via stack (run 13, in
+``flow/top/pdn.tcl`` of that run, with the M3 to M6 pads of each removed
+stack taken away too, so that the grid check passed) halved the overflow
+again. The detailed route of run 13 began at 54,503 violations and reached
+zero, the flow's final timing was +8.1 ps at SS and +7.1 ps at FF, and
+sign-off's drop check on its layout failed:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 1308 s
+           fail drop/VDD: 1.29 % (at most 1.2), 9.03 mV at clkbuf_leaf_347_core_clk (278.964, 158.49)
+           fail drop/VSS: 1.291 % (at most 1.2), 9.04 mV at clkbuf_leaf_92_core_clk (34.236, 8.64)
+
+The release's top cells drop 4.4 mV at most in sign-off, so each band rail
+needs a stack at every strap for the drop limit. Runs 13 to 18 are
+therefore not usable as they stand. Run 19 keeps every stack and ends at
+3,439 tracks. Its detailed route began at 247,406 violations, and that of
+run 18 at 193,121, which took 30 minutes to reach zero, against 4.5
+minutes for the release flow. Kept to M4-M7, every long net needs a stack
+of vias at each pin, and the router's first passes meet them at every
+repeater. Run 19 was stopped in its detailed route, and its timing after
+the route was not seen. The congestion picture of run 18 is
+``images/r13_congestion_run18.png``.
+
+8 What Limits It
+----------------
+
+The bands carry, at the middle of each group, as many nets as they have
+horizontal tracks after the router's reserve, and the supply's via stacks
+take about a tenth of those tracks at every strap. Layer assignment and
+placement density take the overflow from 10,897 to about 3,400 tracks, at
+six times the detailed route's time and with the setup slack at global
+route near zero. Zero overflow needs the via stacks thinned, which the
+drop limit forbids, or fewer nets across the groups' middles, which is a
+change of the floorplan or the crossbar's architecture (taller bands, or
+a crossbar split by bit into the tile rows). Neither was made. The flow of
+the release is kept, and the pending row stays with its best figures: 3,439
+tracks within the drop limit (run 19) and 1,849 without it (run 18).
