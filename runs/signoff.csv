@@ -2,18 +2,18 @@ name,figure,value
 fpu_tile,bench_ack_offset_cycles,2
 fpu_tile,bench_fma_latency_cycles,8
 fpu_tile,bench_fma_per_cycle,16
-fpu_tile,cell_area_um2,1423.66
+fpu_tile,cell_area_um2,1397.23
 fpu_tile,core_area_um2,1861.57
 fpu_tile,die_area_um2,1961.88
 fpu_tile,excepted_endpoints,0
 fpu_tile,exceptions,2
-fpu_tile,hold_slack_ns,0.004783
+fpu_tile,hold_slack_ns,0.006709
 fpu_tile,period_ns,0.952
-fpu_tile,power_mw,4.94188
-fpu_tile,setup_slack_ns,0.00175
-fpu_tile,synth_cells,9839
+fpu_tile,power_mw,4.82252
+fpu_tile,setup_slack_ns,0.007205
+fpu_tile,synth_cells,9654
 fpu_tile,timed_endpoints,4216
-fpu_tile,wire_length_um,48240.3
+fpu_tile,wire_length_um,47408.4
 smelt_fpu,bench_ack_offset_cycles,2
 smelt_fpu,bench_fma_latency_cycles,8
 smelt_fpu,bench_fma_per_cycle,16

@@ -29,6 +29,20 @@ scripts, none of them an input of the sign-off runs (the hand-off manifest of
 commit bf4d640 finds every recorded input unchanged). The hand-off views are
 built by `make handoff` and checked by `make check-views`.
 
+### Since Release 1.0
+
+Commits after the release change the tile (issue budget split 760 ps top /
+192 ps tile, SL launch registers and exponent chain, run r15) and give the
+top's arbiter pointer registers the SL twin. On commit `c0ad50e` the tile's
+whole sign-off run ended in SIGNOFF PASS (27 checks; setup +7.21 ps, hold
++6.71 ps, 4.82 mW; recorded in `runs/signoff.csv`), and `make ci` passed on a
+clean clone in 4,294 s. The top flow of the same commit ended with setup
++15.8 ps at SS and hold +6.5 ps at FF in its own final report, but the top's
+whole sign-off run was **not run** on this commit: the top layout of HEAD
+is not signed off, and the top figures in the table below are still those of
+Release 1.0 (r14). The tile rows of the table also give r14; r15 and
+`runs/signoff.csv` hold the tile's new figures.
+
 ## Targets against measured results
 
 The targets are those of the specification. "Tile run" and "top run" are
