@@ -86,10 +86,11 @@ INPUTS_fpu_tile_4_pdn       := $(TILE)/3_pins.odb $(TILE_FLOW)/pdn.tcl $(TILE_SH
 INPUTS_fpu_tile_5_scan      := $(TILE)/4_pdn.odb $(TILE_FLOW)/scan.tcl $(TILE_SHARE)
 INPUTS_fpu_tile_6_bitslice  := $(TILE)/5_scan.odb $(TILE_FLOW)/bitslice.tcl $(TILE_SHARE)
 INPUTS_fpu_tile_7_place     := $(TILE)/6_bitslice.odb $(TILE_FLOW)/place.tcl $(TILE_FLOW)/stitch.tcl $(TILE_SHARE)
-INPUTS_fpu_tile_8_cts       := $(TILE)/7_place.odb $(TILE_FLOW)/cts.tcl $(TILE_SHARE)
+INPUTS_fpu_tile_8_cts       := $(TILE)/7_place.odb $(TILE_FLOW)/cts.tcl $(TILE_SHARE) $(wildcard tools/hooks/cts.tcl)
 INPUTS_fpu_tile_9_1_groute  := $(TILE)/8_cts.odb $(TILE_FLOW)/groute.tcl $(TILE_SHARE)
-INPUTS_fpu_tile_9_2_route   := $(TILE)/9_1_groute.odb $(TILE_FLOW)/route.tcl $(TILE_SHARE)
-INPUTS_fpu_tile_10_final    := $(TILE)/9_2_route.odb $(TILE_FLOW)/finish.tcl flow/merge_gds.py $(TILE_SHARE)
+INPUTS_fpu_tile_9_2_route   := $(TILE)/9_1_groute.odb $(TILE_FLOW)/route.tcl $(TILE_SHARE) $(wildcard tools/hooks/route.tcl)
+INPUTS_fpu_tile_9_3_eco     := $(TILE)/9_2_route.odb $(TILE_FLOW)/eco.tcl flow/threshold_eco.tcl $(TILE_SHARE)
+INPUTS_fpu_tile_10_final    := $(TILE)/9_3_eco.odb $(TILE_FLOW)/finish.tcl flow/merge_gds.py $(TILE_SHARE)
 
 $(TILE)/1_synth.v: $(TILE)/1_synth.inputs
 	$(call timed,$(call synthesize,fpu_tile,$(TILE),$(TILE_SDC),rtl,$(TILE_RTL)) > $(TILE)/logs/1_synth.log 2>&1,1_synth,$(TILE)/logs/1_synth.log)
@@ -115,14 +116,14 @@ $(TILE)/7_place.odb: $(TILE)/7_place.inputs
 $(TILE)/8_cts.odb: $(TILE)/8_cts.inputs
 	$(call timed,$(call tile_layout,cts,8_cts,$(TILE_CORNERS)),8_cts,$(TILE)/logs/8_cts.log)
 
-# Global route writes its congestion report only where it finds overflow,
-# so the stage starts from an empty one and an old report never survives.
 $(TILE)/9_1_groute.odb: $(TILE)/9_1_groute.inputs
-	@: > $(TILE)/reports/9_1_congestion.rpt
 	$(call timed,$(call tile_layout,groute,9_1_groute,$(TILE_CORNERS)),9_1_groute,$(TILE)/logs/9_1_groute.log)
 
 $(TILE)/9_2_route.odb: $(TILE)/9_2_route.inputs
 	$(call timed,$(call tile_layout,route,9_2_route,$(TILE_CORNERS)),9_2_route,$(TILE)/logs/9_2_route.log)
+
+$(TILE)/9_3_eco.odb: $(TILE)/9_3_eco.inputs
+	$(call timed,$(call tile_layout,eco,9_3_eco,$(TILE_CORNERS)),9_3_eco,$(TILE)/logs/9_3_eco.log)
 
 # The GDS merge runs in the open layout viewer, which reads the DEF.
 $(TILE)/10_final.odb $(TILE)/10_final.def $(TILE)/10_final.gds $(TILE)/10_final.v &: $(TILE)/10_final.inputs
@@ -171,7 +172,7 @@ $(TILE)/fpu_tile_routed.png: $(TILE)/10_final.odb scripts/layout_image.tcl
 .PHONY: image-tile
 image-tile: $(TILE)/fpu_tile_routed.png
 
-.PHONY: synth-tile floorplan-tile place-tile cts-tile groute-tile route-tile final-tile views-tile
+.PHONY: synth-tile floorplan-tile place-tile cts-tile groute-tile route-tile eco-tile final-tile views-tile
 .PHONY: check-floorplan-tile
 synth-tile:     $(TILE)/1_synth.v
 floorplan-tile: $(TILE)/6_bitslice.odb
@@ -179,6 +180,7 @@ place-tile:     $(TILE)/7_place.odb
 cts-tile:       $(TILE)/8_cts.odb
 groute-tile:    $(TILE)/9_1_groute.odb
 route-tile:     $(TILE)/9_2_route.odb
+eco-tile:       $(TILE)/9_3_eco.odb
 final-tile:     $(TILE)/10_final.gds
 views-tile:     $(TILE)/fpu_tile.lef $(TILE)/fpu_tile_ss.lib $(TILE)/fpu_tile_tt.lib $(TILE)/fpu_tile_ff.lib
 
@@ -294,7 +296,7 @@ SIGNOFF := signoff run -j $(THREADS)
 
 .PHONY: signoff early-tile signoff-tile signoff-checks
 early-tile: $(TILE)/7_place.odb
-	$(SIGNOFF) signoff/fpu_tile.toml --early $(TILE)/7_place.def
+	$(SIGNOFF) signoff/fpu_tile.toml --early $(TILE)/7_place.def --out build/signoff/early_fpu_tile
 
 signoff-tile: final-tile views-tile
 	$(SIGNOFF) signoff/fpu_tile.toml

@@ -37,10 +37,12 @@ set outside [at_mean_arrival core_clk]
 # Issue interface (west)
 # ----------------------------------------------------------------------------
 # The top's arbiter and split crossbar take 760 ps of the cycle, so the tile
-# keeps its input register beside these pins.
+# keeps its input register beside these pins. The top's port register, its
+# arbiter mux and the wire to the tile take at least 50 ps at FF, so the
+# input registers need no hold delay of their own.
 set issue_inputs [get_ports {in_valid in_opcode* in_rm* in_operand_* in_tag* in_core*}]
 set_input_delay {*}$outside -max 760 $issue_inputs
-set_input_delay {*}$outside -min 0   $issue_inputs
+set_input_delay {*}$outside -min 50  $issue_inputs
 
 set issue_status [get_ports {issue_ready div_ready}]
 set_output_delay {*}$outside -max 800 $issue_status
@@ -49,15 +51,17 @@ set_output_delay {*}$outside -min 0   $issue_status
 # ----------------------------------------------------------------------------
 # Result interface (east)
 # ----------------------------------------------------------------------------
+# The writeback loop from out_valid and out_core back to out_pop gives the
+# tile 172 ps at the head and 272 ps at the pop, and the top 508 ps.
 set result_head [get_ports {out_valid out_core*}]
-set_output_delay {*}$outside -max 800 $result_head
+set_output_delay {*}$outside -max 780 $result_head
 set_output_delay {*}$outside -min 0   $result_head
 
 set result_data [get_ports {out_data* out_flags* out_tag*}]
 set_output_delay {*}$outside -max 700 $result_data
 set_output_delay {*}$outside -min 0   $result_data
 
-set_input_delay {*}$outside -max 700 [get_ports out_pop]
+set_input_delay {*}$outside -max 680 [get_ports out_pop]
 set_input_delay {*}$outside -min 0   [get_ports out_pop]
 
 # ----------------------------------------------------------------------------

@@ -40,5 +40,10 @@ set data_inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 4000 $data_inputs
 set_input_delay {*}$outside -min 0    $data_inputs
 
+# The issue inputs come from the same top paths as in func, with the same
+# 50 ps at least.
+set issue_inputs [get_ports {in_valid in_opcode* in_rm* in_operand_* in_tag* in_core*}]
+set_input_delay {*}$outside -min 50   $issue_inputs
+
 set_output_delay {*}$outside -max 4000 [all_outputs]
 set_output_delay {*}$outside -min 0    [all_outputs]

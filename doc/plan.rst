@@ -443,7 +443,7 @@ Path                            Tile out   Top            Tile in    Top length
 =============================== ========== ============== ========== ==================
 port register to input register            760 ps         192 ps     about 400 um
 issue_ready to input register   152 ps     608 ps         192 ps     430 to 520 um
-writeback loop to out_pop       152 ps     548 ps         252 ps     about 350 um loop
+writeback loop to out_pop       172 ps     508 ps         272 ps     about 350 um loop
 queue head data to result port  252 ps     700 ps                    about 300 um
 fence_req, rst_n                           600 ps         352 ps     about 200 um
 fenced to arbiter               352 ps     600 ps                    about 200 um
@@ -458,23 +458,37 @@ flat timing of the released layout (commit 15421fb) the top reached them with
 (run record "Worst paths at the tile, the top and flat timing", section 5.1).
 The split therefore gives the top 760 ps, which leaves it about 54 ps, and the
 tile keeps SLVT input registers beside its west-edge pins.
-The tile port budgets that follow are given in the following table.
+
+The issue inputs also get a minimum input delay of 50 ps. In flat timing of
+the released layout the top's shortest paths to these pins left 99.3 ps of
+hold at FF, while the tile, timed alone against a minimum of 0 ps, put about
+300 hold buffers on its issue inputs, each of which costs setup. With 50 ps
+the tile needs about a third of them, and the top's final timing at FF,
+through the tile's view, keeps more than 70 ps of hold at these pins.
+
+The writeback loop was first split 152, 548 and 252 ps. With the tile held
+to 19 ps of setup margin, its pop path (eight cells, all SLVT, from out_pop
+to the head registers) and its head outputs were short by up to 12 ps, while
+the top's routed timing through the tile's views had about 57 ps to spare on
+the loop (run r17). The split moves 20 ps at the pop and 20 ps at the head
+to the tile. The tile port budgets that follow are given in the following
+table.
 
 ============================================== ======================= =========================
 Tile ports                                     Outside the tile        Inside the tile
 ============================================== ======================= =========================
-in_valid, in_opcode, in_rm, in_operand_*,      input delay 760 ps      192 ps, pin to input
-in_tag, in_core                                                        register
-out_pop                                        input delay 700 ps      252 ps, pop to queue
+in_valid, in_opcode, in_rm, in_operand_*,      input delay 760 ps,     192 ps, pin to input
+in_tag, in_core                                minimum 50 ps           register
+out_pop                                        input delay 680 ps      272 ps, pop to queue
 fence_req, rst_n                               input delay 600 ps      352 ps
-issue_ready, div_ready, out_valid, out_core    output delay 800 ps     152 ps, register to pin
+issue_ready, div_ready                         output delay 800 ps     152 ps, register to pin
+out_valid, out_core                            output delay 780 ps     172 ps, register to pin
 out_data, out_flags, out_tag                   output delay 700 ps     252 ps
 fenced                                         output delay 600 ps     352 ps
 ============================================== ======================= =========================
 
 scan_en is held at 0 in func and at 1 in shift. In shift mode every port of
-either level has 4.0 ns of input or output delay, 40% of the period. The
-writeback loop's constraint rounds the top's 548 ps to 550 ps.
+either level has 4.0 ns of input or output delay, 40% of the period.
 
 11.3 Other Paths
 ----------------

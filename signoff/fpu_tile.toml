@@ -27,21 +27,28 @@ sdc  = ["constraints/fpu_tile.shift.sdc"]
 [[timing.port]]
 name     = ["in_*"]
 modes    = ["func"]
-input_ns = [0.0, 0.760]
+input_ns = [0.050, 0.760]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 5.0
 
 [[timing.port]]
 name     = ["out_pop"]
 modes    = ["func"]
-input_ns = [0.0, 0.700]
+input_ns = [0.0, 0.680]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 5.0
 
 [[timing.port]]
-name      = ["issue_ready", "div_ready", "out_valid", "out_core"]
+name      = ["issue_ready", "div_ready"]
 modes     = ["func"]
 output_ns = [0.0, 0.800]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = ["out_valid", "out_core"]
+modes     = ["func"]
+output_ns = [0.0, 0.780]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5.0
 
@@ -59,6 +66,13 @@ input_ns  = [0.0, 0.600]
 output_ns = [0.0, 0.600]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5.0
+
+[[timing.port]]
+name     = ["in_*"]
+modes    = ["shift"]
+input_ns = [0.050, 4.0]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 5.0
 
 [[timing.port]]
 name      = ["*"]

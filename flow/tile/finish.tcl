@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 set ::clock_tree_built 1
-open_stage 9_2_route.odb
+open_stage 9_3_eco.odb
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -12,7 +12,11 @@ set_wire_rc -clock -layer $cts_wire_layer
 # ----------------------------------------------------------------------------
 set_routing_layers -signal $routing_layers -clock $clock_layers
 set_global_routing_layer_adjustment $routing_layers $groute_adjustment
-global_route -congestion_report_file $build/reports/9_1_congestion.rpt
+# The router writes its congestion report only where it finds overflow, so
+# the report is emptied before each call and an earlier one never survives.
+set congestion $build/reports/9_1_congestion.rpt
+close [open $congestion w]
+global_route -congestion_report_file $congestion
 
 estimate_parasitics -global_routing
 report_stage 9_1_groute_before_repair
@@ -31,7 +35,8 @@ repair_timing -hold
 unset_dont_use $hold_dont_use
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $build/reports/9_1_congestion.rpt
+close [open $congestion w]
+global_route -end_incremental -congestion_report_file $congestion
 
 estimate_parasitics -global_routing
 report_stage 9_1_groute

@@ -97,7 +97,7 @@ set cts_cluster_size   24
 set cts_cluster_span   12
 set cts_max_skew       20
 set cts_wire_layer     M5
-set setup_margin       20
+set setup_margin       30
 set hold_margin        5
 set hold_dont_use      {BUF*_ASAP7_75t_L BUF*_ASAP7_75t_R}
 
@@ -107,17 +107,21 @@ set hold_dont_use      {BUF*_ASAP7_75t_L BUF*_ASAP7_75t_R}
 set groute_adjustment  0.25
 set route_iterations   64
 
-# FMA exponent chain from s2_magnitude[3] through the s2_zero_count compare,
-# by synthesized name and cell kind. The names belong to the netlist that
-# the present RTL and constraints give.
-set routed_fast_cells {
-    _12625_  INVx1
-    _12627_  AO32x1
-    _12628_  AO32x1
-    _12634_  AO32x1
-    _12635_  AO32x1
-    _12636_  AND2x2
-}
+# Setup slack that the routed repair aims for, ahead of the threshold ECO
+set route_setup_margin 25
+
+# ----------------------------------------------------------------------------
+# Threshold ECO
+# ----------------------------------------------------------------------------
+# Sign-off asks for 19 ps of setup slack (2% of the period), and its own
+# extraction read the tile 1 to 2 ps better than the flow's.
+set eco_setup_target   25
+set eco_hold_floor     6
+set eco_vt_ladder      {R L SL}
+set eco_fast_limit     0.35
+set eco_path_count     200
+set eco_round_cells    20
+set eco_rounds         30
 
 # ----------------------------------------------------------------------------
 # Finish

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] .. threshold_eco.tcl]
 set ::clock_tree_built 1
 open_stage 9_route.odb
 
@@ -23,6 +24,12 @@ report_stage 9_eco_before_repair
 # with the margin that the sign-off timer's own extraction may take back.
 # Touched nets are routed again in place.
 source_hook eco
+
+# ----------------------------------------------------------------------------
+# Threshold swaps
+# ----------------------------------------------------------------------------
+extract_for_timing 9_eco
+threshold_eco 9_eco
 
 extract_for_timing 9_eco
 report_stage 9_eco

@@ -15,7 +15,11 @@ set_routing_layers -signal $routing_layers -clock $clock_layers
 foreach {layer adjustment} $groute_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $build/reports/8_congestion.rpt
+# The router writes its congestion report only where it finds overflow, so
+# the report is emptied before each call and an earlier one never survives.
+set congestion $build/reports/8_congestion.rpt
+close [open $congestion w]
+global_route -congestion_report_file $congestion
 
 estimate_parasitics -global_routing
 report_stage 8_groute_before_repair
@@ -37,7 +41,8 @@ set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 
-global_route -congestion_report_file $build/reports/8_congestion.rpt
+close [open $congestion w]
+global_route -congestion_report_file $congestion
 
 estimate_parasitics -global_routing
 report_stage 8_groute

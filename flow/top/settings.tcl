@@ -94,7 +94,7 @@ set report_paths       10
 # ps from the clock edge (the tile's input delays).
 set tile_pin_budgets {
     in_*       760
-    out_pop    700
+    out_pop    680
     fence_req  600
     rst_n      600
 }
@@ -129,6 +129,7 @@ set port_window        30
 # M6 and M7.
 set groute_adjustment  {M2 0.35 M3 0.30 M4 0.30 M5 0.20 M6 0.15 M7 0.15}
 set route_iterations   64
+set route_setup_margin 0
 
 # ----------------------------------------------------------------------------
 # Routed timing ECO
@@ -140,6 +141,15 @@ set route_iterations   64
 set eco_setup_margin   5
 set eco_slew_margin    20
 set eco_cap_margin     20
+
+# Threshold swaps after the repair, up to the sign-off margin of 19 ps
+set eco_setup_target   25
+set eco_hold_floor     6
+set eco_vt_ladder      {R L SL}
+set eco_fast_limit     0.35
+set eco_path_count     200
+set eco_round_cells    20
+set eco_rounds         30
 
 # ----------------------------------------------------------------------------
 # Finish

@@ -37,7 +37,7 @@ INPUTS_smelt_fpu_6_place     := $(TOP)/5_scan.odb $(TOP_FLOW)/place.tcl $(TOP_FL
 INPUTS_smelt_fpu_7_cts       := $(TOP)/6_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_report.tcl $(TILE_LIB_FF) $(TOP_SHARE)
 INPUTS_smelt_fpu_8_groute    := $(TOP)/7_cts.odb $(TOP_FLOW)/groute.tcl $(TOP_FLOW)/clock_report.tcl $(TILE_LIB_FF) $(TOP_SHARE)
 INPUTS_smelt_fpu_9_route     := $(TOP)/8_groute.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/clock_report.tcl $(TILE_LIB_FF) $(TOP_SHARE)
-INPUTS_smelt_fpu_9_eco       := $(TOP)/9_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_report.tcl $(TILE_LIB_FF) $(TOP_SHARE) \
+INPUTS_smelt_fpu_9_eco       := $(TOP)/9_route.odb $(TOP_FLOW)/eco.tcl flow/threshold_eco.tcl $(TOP_FLOW)/clock_report.tcl $(TILE_LIB_FF) $(TOP_SHARE) \
                                 $(wildcard tools/hooks/eco.tcl)
 INPUTS_smelt_fpu_10_final    := $(TOP)/9_eco.odb $(TOP_FLOW)/finish.tcl $(TOP_FLOW)/clock_report.tcl flow/merge_gds.py \
                                 $(TILE_LIB_FF) $(TILE_GDS) $(TOP_SHARE)
@@ -63,9 +63,7 @@ $(TOP)/6_place.odb: $(TOP)/6_place.inputs
 $(TOP)/7_cts.odb: $(TOP)/7_cts.inputs
 	$(call timed,$(call top_layout,cts,7_cts,$(TOP_CORNERS)),7_cts,$(TOP)/logs/7_cts.log)
 
-# The congestion report starts empty, as the tile's does.
 $(TOP)/8_groute.odb: $(TOP)/8_groute.inputs
-	@: > $(TOP)/reports/8_congestion.rpt
 	$(call timed,$(call top_layout,groute,8_groute,$(TOP_CORNERS)),8_groute,$(TOP)/logs/8_groute.log)
 
 $(TOP)/9_route.odb: $(TOP)/9_route.inputs
@@ -140,7 +138,7 @@ check-scan-top: $(TOP)/$(SCAN_STAGE).odb
 	@$(call scan_check,$(SCAN_STAGE)); status=$$?; tail -1 $(TOP)/logs/check_scan_$(SCAN_STAGE).log; exit $$status
 
 early-top: $(TOP)/6_place.odb
-	signoff run -j $(THREADS) signoff/smelt_fpu.toml --early $(TOP)/6_place.def
+	signoff run -j $(THREADS) signoff/smelt_fpu.toml --early $(TOP)/6_place.def --out build/signoff/early_smelt_fpu
 
 signoff-top: final-top
 	signoff run -j $(THREADS) signoff/smelt_fpu.toml
