@@ -75,7 +75,15 @@ for info in list(layout.layer_infos()):
         top.shapes(target).insert(shape)
         copied += 1
 
-layout.write(gds_file)
+# ----------------------------------------------------------------------------
+# Write without dates
+# ----------------------------------------------------------------------------
+# The GDS header holds the time of writing unless told otherwise. The
+# fields are written as zero, so that a rebuild gives the same bytes and
+# its checksum still matches the sign-off run's record.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
 blocks = ", " + ", ".join(placed_blocks) if placed_blocks else ""
 print("wrote %s: top %s, %d cells%s, %d pin shapes copied to drawn metal"
       % (gds_file, top.name, len(list(top.called_cells())), blocks, copied))
