@@ -79,6 +79,12 @@ TILE_CORNERS := SS FF
 merge_gds = GDS_DEF=$(1) GDS_OUT=$(2) QT_QPA_PLATFORM=offscreen \
             klayout -zz -r flow/merge_gds.py > $(3) 2>&1
 
+# The abstract's obstructions cover every layer in use, pins and supply
+# straps included. They are cut back around the pins in the LEF that is read.
+# $(call pin_access,ABSTRACT,LEF,LOG)
+pin_access = $(or $(PYTHON_EXE),python3) flow/lef_pin_access.py --lef $(1) --out $(2) \
+             --tech-lef $(TECH_LEF) > $(3) 2>&1
+
 INPUTS_fpu_tile_1_synth     := $(TILE_RTL) $(HEADERS) tools/synth.tcl $(TILE_SDC)
 INPUTS_fpu_tile_2_floorplan := $(TILE)/1_synth.v $(TILE_FLOW)/floorplan.tcl $(TILE_SHARE)
 INPUTS_fpu_tile_3_pins      := $(TILE)/2_floorplan.odb $(TILE_FLOW)/pins.tcl $(TILE_SHARE)
@@ -140,12 +146,13 @@ TILE_VIEW_STAGE ?= 10_final
 # $(call tile_views,CORNER,LIBRARY_CORNER)
 tile_views = VIEW_STAGE=$(TILE_VIEW_STAGE) $(call tile_layout,abstract,views_$(1),$(2))
 
-INPUTS_fpu_tile_views_ss := $(TILE)/$(TILE_VIEW_STAGE).odb $(TILE_FLOW)/abstract.tcl flow/views_sdc.tcl $(TILE_SHARE)
-INPUTS_fpu_tile_views_tt := $(INPUTS_fpu_tile_views_ss)
-INPUTS_fpu_tile_views_ff := $(INPUTS_fpu_tile_views_ss)
+INPUTS_fpu_tile_views_tt := $(TILE)/$(TILE_VIEW_STAGE).odb $(TILE_FLOW)/abstract.tcl flow/views_sdc.tcl $(TILE_SHARE)
+INPUTS_fpu_tile_views_ff := $(INPUTS_fpu_tile_views_tt)
+INPUTS_fpu_tile_views_ss := $(INPUTS_fpu_tile_views_tt) flow/lef_pin_access.py
 
-$(TILE)/fpu_tile.lef $(TILE)/fpu_tile_ss.lib &: $(TILE)/views_ss.inputs
+$(TILE)/fpu_tile.lef $(TILE)/fpu_tile_abstract.lef $(TILE)/fpu_tile_ss.lib &: $(TILE)/views_ss.inputs
 	$(call timed,$(call tile_views,ss,SS),views_ss,$(TILE)/logs/views_ss.log)
+	$(call timed,$(call pin_access,$(TILE)/fpu_tile_abstract.lef,$(TILE)/fpu_tile.lef,$(TILE)/logs/pin_access.log),pin_access,$(TILE)/logs/pin_access.log)
 
 $(TILE)/fpu_tile_tt.lib: $(TILE)/views_tt.inputs
 	$(call timed,$(call tile_views,tt,TT),views_tt,$(TILE)/logs/views_tt.log)
@@ -466,13 +473,16 @@ block_views = VIEW_DESIGN=smelt_fpu VIEW_DB=$(TOP_FINAL).odb VIEW_CORNER=$(1) VI
 
 TOP_MODE_SDC := constraints/smelt_fpu.func.sdc constraints/smelt_fpu.shift.sdc
 
-INPUTS_smelt_fpu_views_ss := $(TOP_FINAL).odb $(TILE)/fpu_tile_ss.lib scripts/block_views.tcl flow/views_sdc.tcl $(TOP_MODE_SDC)
+INPUTS_smelt_fpu_views_ss := $(TOP_FINAL).odb $(TILE)/fpu_tile_ss.lib scripts/block_views.tcl flow/views_sdc.tcl $(TOP_MODE_SDC) \
+                             flow/lef_pin_access.py
 INPUTS_smelt_fpu_views_ff := $(TOP_FINAL).odb $(TILE)/fpu_tile_ff.lib scripts/block_views.tcl flow/views_sdc.tcl $(TOP_SDC)
 
-$(TOP)/views/smelt_fpu.lef $(TOP)/views/smelt_fpu.v $(TOP)/views/smelt_fpu_ss.lib $(TOP)/views/smelt_fpu_ss.spef \
-$(TOP)/views/smelt_fpu.func.sdc $(TOP)/views/smelt_fpu.shift.sdc &: \
+$(TOP)/views/smelt_fpu.lef $(TOP)/views/smelt_fpu_abstract.lef $(TOP)/views/smelt_fpu.v $(TOP)/views/smelt_fpu_ss.lib \
+$(TOP)/views/smelt_fpu_ss.spef $(TOP)/views/smelt_fpu.func.sdc $(TOP)/views/smelt_fpu.shift.sdc &: \
         $(TOP)/views_ss.inputs
 	@$(call block_views,ss,SS)
+	@$(call pin_access,$(TOP_VIEWS)/smelt_fpu_abstract.lef,$(TOP_VIEWS)/smelt_fpu.lef,$(TOP)/logs/handoff_pin_access.log) \
+	    || { cat $(TOP)/logs/handoff_pin_access.log; exit 1; }
 
 $(TOP)/views/smelt_fpu_ff.lib $(TOP)/views/smelt_fpu_ff.spef &: $(TOP)/views_ff.inputs
 	@$(call block_views,ff,FF)

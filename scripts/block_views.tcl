@@ -100,7 +100,7 @@ read_spef $out/${design}_$corner.spef
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
 
 if {$corner eq "ss"} {
-    write_abstract_lef -bloat_occupied_layers $out/$design.lef
+    write_abstract_lef -bloat_occupied_layers $out/${design}_abstract.lef
 
     # Fill and tap cells carry no logic, so the netlist leaves them out.
     set no_logic {}
