@@ -544,15 +544,15 @@ corner_libs_of = case $(1) in ss) libs="$(SS_LIBS)" ;; tt) libs="$(TT_LIBS)" ;; 
 .PHONY: check-views check-views-layout check-views-timing check-views-netlist
 check-views: check-views-layout check-views-timing check-views-netlist
 
-# $(call lef_gds,DESIGN,LEF,GDS)
-lef_gds = $(VIEW_PYTHON) scripts/check_lef_gds.py --design $(1) --lef $(2) --gds $(3) \
+# $(call lef_gds,DESIGN,LEF,GDS,SUPPLY_LAYER)
+lef_gds = $(VIEW_PYTHON) scripts/check_lef_gds.py --design $(1) --lef $(2) --gds $(3) --supply-layer $(4) \
           --tech-lef $(TECH_LEF) --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt \
           > $(VIEW_CHECKS)/lef_gds_$(1).log 2>&1 || status=1; cat $(VIEW_CHECKS)/lef_gds_$(1).log
 
 check-views-layout: handoff
 	@mkdir -p $(VIEW_CHECKS); status=0; \
-	$(call lef_gds,smelt_fpu,$(VIEW_TOP_LEF),$(VIEW_TOP_GDS)); \
-	$(call lef_gds,fpu_tile,$(VIEW_TILE_LEF),$(VIEW_TILE_GDS)); \
+	$(call lef_gds,smelt_fpu,$(VIEW_TOP_LEF),$(VIEW_TOP_GDS),M9); \
+	$(call lef_gds,fpu_tile,$(VIEW_TILE_LEF),$(VIEW_TILE_GDS),M5); \
 	exit $$status
 
 # Each level's Liberty is timed against its netlists and parasitics from

@@ -24,7 +24,7 @@ HEADER_KEYWORDS = ("VERSION", "BUSBITCHARS", "DIVIDERCHAR", "NAMESCASESENSITIVE"
 
 
 def read_lef(path, design):
-    macro = {"origin": (0.0, 0.0), "size": None, "pins": {}, "obstructions": {}}
+    macro = {"origin": (0.0, 0.0), "size": None, "pins": {}, "uses": {}, "obstructions": {}}
     found = False
     block = []
     shapes = None
@@ -88,6 +88,9 @@ def read_lef(path, design):
                     block.append("OBS")
                     continue
             elif state == "PIN":
+                if head == "USE":
+                    macro["uses"][pin] = words[1]
+                    continue
                 if head.startswith(PIN_KEYWORDS):
                     continue
                 if head == "PORT":
@@ -145,6 +148,28 @@ def read_stack(tech_lef):
     return stack
 
 
+def read_spacing(tech_lef):
+    """Minimum spacing of each routing layer: its SPACING statement, or the
+    first entry of its spacing table."""
+    spacing = {}
+    name = None
+    table = False
+    with open(tech_lef) as source:
+        for line in source:
+            words = line.split()
+            if len(words) >= 2 and words[0] == "LAYER" and words[1] != "LEF58_TYPE":
+                name, table = words[1], False
+            elif name is None or name in spacing:
+                continue
+            elif words[:1] == ["SPACING"]:
+                spacing[name] = float(words[1])
+            elif words[:1] == ["SPACINGTABLE"]:
+                table = True
+            elif table and words[:1] == ["WIDTH"] and len(words) >= 3:
+                spacing[name] = float(words[2])
+    return spacing
+
+
 # ----------------------------------------------------------------------------
 # Geometry
 # ----------------------------------------------------------------------------
@@ -158,6 +183,25 @@ def lef_box(values, origin, dbu):
 
 def show(box, dbu):
     return "(%.3f %.3f %.3f %.3f)" % (box.left * dbu, box.bottom * dbu, box.right * dbu, box.top * dbu)
+
+
+def edge_path(box, outline, margin):
+    """The pin shape run out to its nearest outline edge, widened on each
+    side by the margin, and the name of that edge."""
+    gaps = {
+        "west": box.left - outline.left,
+        "east": outline.right - box.right,
+        "south": box.bottom - outline.bottom,
+        "north": outline.top - box.top,
+    }
+    side = min(gaps, key=gaps.get)
+    if side == "west":
+        return db.Box(outline.left, box.bottom - margin, box.right, box.top + margin), side
+    if side == "east":
+        return db.Box(box.left, box.bottom - margin, outline.right, box.top + margin), side
+    if side == "south":
+        return db.Box(box.left - margin, outline.bottom, box.right + margin, box.top), side
+    return db.Box(box.left - margin, box.bottom, box.right + margin, outline.top), side
 
 
 def supply_names(layout, top, drawn, labels, layer_name, stack, boxes):
@@ -204,6 +248,7 @@ def main():
     parser.add_argument("--design", required=True)
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--layer-map", required=True, help="the kit's KLayout technology file")
+    parser.add_argument("--supply-layer", required=True, help="layer of the supply straps")
     arguments = parser.parse_args()
 
     failures = []
@@ -364,6 +409,63 @@ def main():
     if not used:
         problems.append("no LEF layer has shapes in the GDS")
     verdict("obstructions", problems, "layers used %s" % " ".join(used))
+
+    # ------------------------------------------------------------------------
+    # Pin access
+    # ------------------------------------------------------------------------
+    # A signal pin shape must have a path to its nearest outline edge on its
+    # own layer, as wide as the shape plus the layer's minimum spacing on
+    # each side, that no obstruction on that layer overlaps. The supply
+    # straps must be POWER and GROUND pins, and no obstruction on their
+    # layer may overlap them.
+    spacing = read_spacing(arguments.tech_lef)
+    blocked = {layer: db.Region([lef_box(values, origin, dbu) for values in rects])
+               for layer, rects in macro["obstructions"].items()}
+    problems = []
+    signal_shapes = 0
+    for name, layers in sorted(macro["pins"].items()):
+        if macro["uses"].get(name, "SIGNAL") in ("POWER", "GROUND"):
+            continue
+        for layer, rects in sorted(layers.items()):
+            if layer not in spacing:
+                problems.append("pin %s on %s: no spacing for the layer in the technology LEF" % (name, layer))
+                continue
+            margin = round(spacing[layer] / dbu)
+            for values in rects:
+                box = lef_box(values, origin, dbu)
+                path, side = edge_path(box, outline, margin)
+                overlap = blocked.get(layer, db.Region()) & db.Region(path)
+                signal_shapes += 1
+                if not overlap.is_empty():
+                    problems.append("pin %s on %s at %s: the path to the %s edge is obstructed at %s"
+                                    % (name, layer, show(box, dbu), side, show(overlap.bbox(), dbu)))
+
+    supply = arguments.supply_layer
+    uses = {}
+    strap_count = 0
+    for name, layers in sorted(macro["pins"].items()):
+        if supply not in layers:
+            continue
+        use = macro["uses"].get(name, "SIGNAL")
+        if use not in ("POWER", "GROUND"):
+            problems.append("pin %s on the supply layer %s is USE %s, not POWER or GROUND" % (name, supply, use))
+            continue
+        uses.setdefault(use, []).append(name)
+        for values in layers[supply]:
+            box = lef_box(values, origin, dbu)
+            strap_count += 1
+            overlap = blocked.get(supply, db.Region()) & db.Region(box)
+            if not overlap.is_empty():
+                problems.append("%s pin %s on %s at %s is obstructed at %s"
+                                % (use, name, supply, show(box, dbu), show(overlap.bbox(), dbu)))
+    for use in ("POWER", "GROUND"):
+        if use not in uses:
+            problems.append("no USE %s pin on %s" % (use, supply))
+    if not signal_shapes:
+        problems.append("the LEF has no signal pin shapes")
+    verdict("access", problems, "%d signal pin shapes, %d supply shapes on %s (%s)"
+            % (signal_shapes, strap_count, supply,
+               ", ".join("%s %s" % (use, " ".join(names)) for use, names in sorted(uses.items()))))
 
     if failures:
         print("LEF-GDS FAIL %s (%s)" % (arguments.design, ", ".join(dict.fromkeys(failures))))
