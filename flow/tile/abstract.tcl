@@ -15,7 +15,7 @@ if {[llength $corners] != 1} {
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] .. views_sdc.tcl]
 set views_sdc $build/views_$corner.sdc
-write_views_sdc $sdc $views_sdc
+write_views_sdc $sdc $views_sdc -drop_driving_cells -free_scan_enable
 
 regexp {^([0-9]+)_} $stage -> stage_number
 set ::clock_tree_built [expr {$stage_number >= 8}]
