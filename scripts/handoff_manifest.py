@@ -7,6 +7,7 @@ import csv
 import hashlib
 import json
 import os
+import struct
 import subprocess
 import sys
 
@@ -35,6 +36,49 @@ def committed_sha256(commit, path):
     if not git("ls-tree", "--name-only", commit, "--", path).strip():
         return None
     return sha256_of(git("show", "%s:%s" % (commit, path)))
+
+
+def gds_dates(path):
+    """The modification and access dates of a GDS library (BGNLIB)."""
+    with open(path, "rb") as source:
+        data = source.read(64)
+    offset = 0
+    while offset + 4 <= len(data):
+        length, record = struct.unpack(">HH", data[offset:offset + 4])
+        if record == 0x0102 and length == 28:
+            return struct.unpack(">12h", data[offset + 4:offset + 28])
+        if length < 4:
+            break
+        offset += length
+    raise RuntimeError("%s: no library header in the first records" % path)
+
+
+def lef_supplies(path):
+    """Supply pins of a LEF with their use, layers and shape counts, and
+    whether the obstructions were cut for pin access."""
+    supplies = {}
+    cut = False
+    pin = None
+    layer = None
+    with open(path) as source:
+        for line in source:
+            words = line.replace(";", " ").split()
+            if line.startswith("# Obstructions cut for pin access"):
+                cut = True
+            elif words[:1] == ["PIN"]:
+                pin = words[1]
+            elif words[:1] == ["USE"] and pin and words[1] in ("POWER", "GROUND"):
+                supplies[pin] = [words[1], set(), 0]
+            elif words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"] and pin in supplies:
+                supplies[pin][1].add(layer)
+                supplies[pin][2] += 1
+            elif words[:1] == ["END"] and words[1:2] == [pin]:
+                pin = None
+            elif words[:1] == ["OBS"]:
+                pin = None
+    return supplies, cut
 
 
 def recorded_figures(design):
@@ -150,6 +194,28 @@ def main():
         inputs = signed_inputs.get(checksum, [])
         note = source + (" (%s)" % ", ".join(inputs) if inputs else "")
         lines.append("%-22s %11d  %-64s  %s" % (name, os.path.getsize(target), checksum, note))
+
+    # ------------------------------------------------------------------------
+    # Layout views
+    # ------------------------------------------------------------------------
+    lines.append("")
+    lines.append("Layout views")
+    for entry in arguments.view:
+        target = entry.split("=", 1)[0]
+        name = os.path.basename(target)
+        if not os.path.isfile(target) or os.path.getsize(target) == 0:
+            continue
+        if name.endswith(".gds"):
+            dates = gds_dates(target)
+            state = "zero, so a rebuild gives the same bytes" if not any(dates) else \
+                    "written %04d-%02d-%02d %02d:%02d:%02d, so a rebuild differs" % dates[:6]
+            lines.append("%-22s header dates %s" % (name, state))
+        elif name.endswith(".lef"):
+            supplies, cut = lef_supplies(target)
+            pins = ", ".join("%s %s on %s (%d shapes)" % (pin, use, " ".join(sorted(layers)), count)
+                             for pin, (use, layers, count) in sorted(supplies.items()))
+            lines.append("%-22s obstructions %s, supply pins %s"
+                         % (name, "cut for pin access" if cut else "NOT cut for pin access", pins or "none"))
 
     with open(arguments.out, "w") as manifest:
         manifest.write("\n".join(lines) + "\n")
