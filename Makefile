@@ -80,7 +80,7 @@ merge_gds = GDS_DEF=$(1) GDS_OUT=$(2) QT_QPA_PLATFORM=offscreen \
             klayout -zz -r flow/merge_gds.py > $(3) 2>&1
 
 # The abstract's obstructions cover every layer in use, pins and supply
-# straps included. They are cut back around the pins in the LEF that is read.
+# straps included. They are cut back around the pins in the hand-off LEF.
 # $(call pin_access,ABSTRACT,LEF,LOG)
 pin_access = $(or $(PYTHON_EXE),python3) flow/lef_pin_access.py --lef $(1) --out $(2) \
              --tech-lef $(TECH_LEF) > $(3) 2>&1
@@ -150,9 +150,9 @@ INPUTS_fpu_tile_views_tt := $(TILE)/$(TILE_VIEW_STAGE).odb $(TILE_FLOW)/abstract
 INPUTS_fpu_tile_views_ff := $(INPUTS_fpu_tile_views_tt)
 INPUTS_fpu_tile_views_ss := $(INPUTS_fpu_tile_views_tt) flow/lef_pin_access.py
 
-$(TILE)/fpu_tile.lef $(TILE)/fpu_tile_abstract.lef $(TILE)/fpu_tile_ss.lib &: $(TILE)/views_ss.inputs
+$(TILE)/fpu_tile.lef $(TILE)/fpu_tile_access.lef $(TILE)/fpu_tile_ss.lib &: $(TILE)/views_ss.inputs
 	$(call timed,$(call tile_views,ss,SS),views_ss,$(TILE)/logs/views_ss.log)
-	$(call timed,$(call pin_access,$(TILE)/fpu_tile_abstract.lef,$(TILE)/fpu_tile.lef,$(TILE)/logs/pin_access.log),pin_access,$(TILE)/logs/pin_access.log)
+	$(call timed,$(call pin_access,$(TILE)/fpu_tile.lef,$(TILE)/fpu_tile_access.lef,$(TILE)/logs/pin_access.log),pin_access,$(TILE)/logs/pin_access.log)
 
 $(TILE)/fpu_tile_tt.lib: $(TILE)/views_tt.inputs
 	$(call timed,$(call tile_views,tt,TT),views_tt,$(TILE)/logs/views_tt.log)
@@ -187,7 +187,7 @@ cts-tile:       $(TILE)/8_cts.odb
 groute-tile:    $(TILE)/9_1_groute.odb
 route-tile:     $(TILE)/9_2_route.odb
 final-tile:     $(TILE)/10_final.gds
-views-tile:     $(TILE)/fpu_tile.lef $(TILE)/fpu_tile_ss.lib $(TILE)/fpu_tile_tt.lib $(TILE)/fpu_tile_ff.lib
+views-tile:     $(TILE)/fpu_tile.lef $(TILE)/fpu_tile_access.lef $(TILE)/fpu_tile_ss.lib $(TILE)/fpu_tile_tt.lib $(TILE)/fpu_tile_ff.lib
 
 tile_check = CHECK_LEVEL=fpu_tile CHECK_STAGE=$(1) CHECK_DEF=$(2) \
              CHECK_SETTINGS=$(TILE_FLOW)/settings.tcl CHECK_SITES=$(TILE)/reports/6_bitslice_sites.tsv \
@@ -488,9 +488,11 @@ $(TOP)/views/smelt_fpu_ff.lib $(TOP)/views/smelt_fpu_ff.spef &: $(TOP)/views_ff.
 	@$(call block_views,ff,FF)
 
 # Each view is taken from the build under its hand-off name. The tile's
-# parasitics are those that its views session extracted for that corner.
+# parasitics are those that its views session extracted for that corner,
+# and its LEF is the copy with pin access, which the top's flow does not read.
 HANDOFF_VIEWS = $(TOP_FINAL).gds:smelt_fpu.gds \
                 $(TOP_VIEWS)/smelt_fpu.lef:smelt_fpu.lef \
+                $(TILE)/fpu_tile_access.lef:fpu_tile.lef \
                 $(TOP_VIEWS)/smelt_fpu.v:smelt_fpu.v \
                 $(TILE)/10_final.v:fpu_tile.v \
                 $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/smelt_fpu_$(corner).lib:smelt_fpu_$(corner).lib \
@@ -529,7 +531,7 @@ VIEW_CHECKS      := build/checks/views
 VIEW_PYTHON      ?= $(or $(PYTHON_EXE),python3)
 VIEW_TOP_LEF     ?= $(HANDOFF)/smelt_fpu.lef
 VIEW_TOP_GDS     ?= $(HANDOFF)/smelt_fpu.gds
-VIEW_TILE_LEF    ?= $(TILE)/fpu_tile.lef
+VIEW_TILE_LEF    ?= $(HANDOFF)/fpu_tile.lef
 VIEW_TILE_GDS    ?= $(TILE)/10_final.gds
 VIEW_MODEL_DIR   ?= $(HANDOFF)
 VIEW_NETLIST_DIR ?= $(HANDOFF)

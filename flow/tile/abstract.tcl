@@ -45,11 +45,13 @@ if {$routed} {
 # ----------------------------------------------------------------------------
 write_timing_model -library_name ${design}_$corner -cell_name $design $build/${design}_$corner.lib
 
-# The abstract blocks M1 to M5 over the whole tile, so the top routes over
-# it on M6 and M7 alone. It covers the pins and supply straps as well, and
-# flow/lef_pin_access.py cuts them free in the LEF that the top reads.
+# The abstract blocks M1 to M5 over the whole tile, pins and supply straps
+# included, so the top routes over it on M6 and M7 alone. The top reads
+# this LEF and not the copy with pin access, because with that copy the
+# router dropped vias onto the tile's M4 pins whose M5 landings hit the
+# obstruction.
 if {$corner eq "ss"} {
-    write_abstract_lef -bloat_occupied_layers $build/${design}_abstract.lef
+    write_abstract_lef -bloat_occupied_layers $build/$design.lef
 }
 
 set report [open $build/reports/views_$corner.rpt w]
