@@ -58,9 +58,27 @@ reaches those 33 pins with a jog.
 ----------------------
 
 The LEF obstructs M1 to M9 and the LVT, RVT and SLVT implant layers over the
-whole outline. No cluster net or supply strap may cross the macro on those
-layers, and the only shapes that the cluster may touch inside the outline are
-the pins. The cut layers and the Pad layer above M9 are not obstructed.
+whole outline except around the pins. No cluster net or supply strap may
+cross the macro on those layers, and the only shapes that the cluster may
+touch inside the outline are the pins. The cut layers and the Pad layer above
+M9 are not obstructed.
+
+Each signal pin reaches the outline, and its layer is open from the pin
+shape to the edge and for one minimum spacing of that layer on either side,
+so a wire of the pin's width that lands on the pin from outside keeps that
+spacing from the obstruction. Each M9 supply strap is open over its own
+shape and one minimum spacing all round. No metal of the macro lies in these
+margins (run r18). The margins are given in the following table.
+
+====== ================================ ==========
+Layer  Pins                             Margin
+====== ================================ ==========
+M4     core_clk, scan_en, scan_out      0.024 um
+M5     req_*, res_*                     0.024 um
+M6     core_rst_n, scan_in              0.032 um
+M7     req_*, res_*                     0.032 um
+M9     VDD, VSS straps                  0.040 um
+====== ================================ ==========
 
 The rules that the cluster must keep around the macro are given in the
 following table.
@@ -69,7 +87,7 @@ following table.
 Rule                            Value
 =============================== ==========================================================
 Placement halo, every side      0.54 um (two rows, ten sites)
-Routing over the macro          none on M1 to M9
+Routing over the macro          none on M1 to M9, pins and their margins aside
 Cluster straps on M5 and M7     none in front of the core pins, x = 12.636 to 334.476 um
                                 in R0 and MX
 Cluster straps on M4 and M6     none in front of the west pins, y = 65.90 to 101.55 um
@@ -128,10 +146,13 @@ VDD     M9     31     1.600 um   10.80 um  8.64 + 10.8k             0.531 to 166
 VSS     M9     31     1.600 um   10.80 um  3.24 + 10.8k             0.531 to 166.869
 ======= ====== ====== ========== ========= ======================== ====================
 
-The cluster's grid must contact every strap along its length, from the layer
-above through V9, because M9 is obstructed around the straps and between
-their ends and the outline. The drop figures of section 6 assume ideal supply
-over the full length of all 31 straps of each net.
+VDD is a LEF pin with USE POWER and VSS one with USE GROUND, each with one
+PORT rectangle a strap, and M9 is open over every strap (section 2.2). The
+straps end 0.531 um inside the outline, and M9 stays obstructed between
+them and between their ends and the edge. The cluster's grid must therefore
+contact every strap along its length from the layer above through V9. The
+drop figures of section 6 assume ideal supply over the full length of all 31
+straps of each net.
 
 4 Clock
 =======
@@ -417,10 +438,13 @@ are given in the following table.
 ============================ ============================================================
 File                         Content
 ============================ ============================================================
-smelt_fpu.gds                full layout, the sixteen tiles merged
-smelt_fpu.lef                abstract with pins, obstructions and the M9 supply pins
+smelt_fpu.gds                full layout, the sixteen tiles merged, header dates zero
+smelt_fpu.lef                abstract with pins, the M9 supply pins and obstructions cut
+                             back around both
 smelt_fpu.v                  netlist of the top, scan inserted, without fill and taps
 fpu_tile.v                   netlist of the tile
+fpu_tile.lef                 abstract of the tile with its pins and M5 supply straps cut
+                             free as in smelt_fpu.lef, for reference only
 smelt_fpu_ss.lib             timing model at SS, 0.63 V, 100 C
 smelt_fpu_ff.lib             timing model at FF, 0.77 V, 0 C
 smelt_fpu_ss.spef            parasitics of the top for the SS model
@@ -429,8 +453,9 @@ fpu_tile_ss.lib and so on    the tile's timing models at SS, TT and FF, which th
                              own timing reads, with the tile's parasitics at each corner
 smelt_fpu.func.sdc           the macro's functional constraints
 smelt_fpu.shift.sdc          the macro's shift constraints
-MANIFEST                     size and sha256 of each file, the commit, and the sign-off
-                             run of each level whose recorded inputs match it
+MANIFEST                     size and sha256 of each file, the commit, the sign-off run
+                             of each level whose recorded inputs match it, the GDS header
+                             dates, and the LEF's pin access and supply pins
 ============================ ============================================================
 
 The timing models come from the functional constraints with the driving
@@ -446,22 +471,28 @@ sign-off command's SDC procedures, which pick it afresh each time they are
 read. The hand-off SDC files name instead the register that the SS views'
 session picked, so they read in any timer without those procedures.
 
-The LEF obstructions overlap the pins, which are reached from outside the
-edge, and the M9 supply straps. A tool that honours obstructions over pins
-will not connect to the straps without a setting for it.
+The LEF is the router's abstract with its obstructions cut back around the
+pins and the M9 straps (section 2.2), so a tool that honours obstructions
+reaches every signal pin on its own layer and connects to the straps with no
+setting for it. The top's own flow and its sign-off read the tile's abstract
+without the cuts, because with the cut one the router left 7,102 violations
+next to the tiles' pins (run r18). The GDS files of both levels are written
+with zero dates in their header, so a rebuild of the same layout gives the
+same bytes and the manifest can match a rebuilt GDS to a sign-off run.
 
 ``make check-views`` holds the views against their sources before release
-(run record r10). The LEF is compared with the GDS (outline, every pin shape
-and the obstructed layers), each Liberty model with the flat timing of its
-level's netlists and parasitics at every port, and the netlists with the DEF
-that sign-off passed and with every corner's SPEF. A model may be optimistic
+(run records r10 and r18). Each LEF is compared with the GDS (outline, every
+pin shape and the obstructed layers) and checked for the pin access of
+section 2.2, each Liberty model with the flat timing of its level's netlists
+and parasitics at every port, and the netlists with the DEF that sign-off
+passed and with every corner's SPEF. A model may be optimistic
 by at most 2.0 ps at any port.
 
 12 Sources of the Figures
 =========================
 
-The runs behind the figures are given in the following table. All are on the
-layout of commit 15421fb with the bench of commit fc89886. The tile run is
+The runs behind the figures are given in the following table. All but r18
+are on the layout of commit 15421fb with the bench of commit fc89886. The tile run is
 that of commit fc89886, on the tile layout that the top holds. The
 sign-off runs of Release 1.0 (run record r14), on the same layouts with the
 bench of commit 02fe19b, gave the same figures as r07 and the tile run.
@@ -470,6 +501,8 @@ bench of commit 02fe19b, gave the same figures as r07 and the tile run.
 Run        What it is
 ========== ======================================================================
 r07        the top's fourth whole sign-off run, SIGNOFF PASS (run record r07)
+r18        the hand-off LEFs with pin access and the LEF-GDS check on them
+           (run record r18)
 tile run   the tile's whole sign-off run, SIGNOFF PASS
 flow       the top flow's own stage reports (floorplan, pins, power grid)
 views      the hand-off views of ``make handoff``

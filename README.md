@@ -91,6 +91,9 @@ Closed:
 - Hand-off views with a manifest, and their checks against the GDS, flat
   timing and the signed-off netlists (r10). The hand-off SDC names its port
   reference register, so it reads without the sign-off command's procedures.
+  The hand-off LEF leaves every signal pin open to the edge on its layer and
+  the M9 supply straps open as POWER and GROUND pins, and the GDS files are
+  written with zero dates, so a rebuild gives the same bytes (r18).
 
 Open (`doc/release.rst` lists each with its reason):
 - Placed instances are 264,190 against about 325,000 (pending). The tiles
@@ -112,7 +115,10 @@ Open (`doc/release.rst` lists each with its reason):
   would change the tile's views and with them the whole top layout.
 - `make signoff` as a whole was not run from a clean checkout of the
   release. CI's clean clone rebuilt the same DEF, netlists and GDS records
-  (r14), and the GDS files differ from build to build in their dates.
+  (r14). The release's GDS files differ from build to build in their dates,
+  which later builds write as zero (r18).
+- The top's flow reads the tile's LEF without pin access, because the router
+  left 7,102 violations at the tiles' pins with the cut one (r18).
 
 ## Layout of the repository
 
