@@ -40,4 +40,6 @@ r14    fpu_tile    final, release sign-off    +1.75        0         +4.78    0 
 r14    smelt_fpu   final, release sign-off    +42.0        0         +7.8     10,897    0         70285  8,788.8
 r15    fpu_tile    final, sign-off            +7.21        0         +6.71    0         0         10602  1,397.2
 r16    smelt_fpu   proof of top mutant 5      n/a          n/a       n/a      n/a       n/a       n/a    n/a
+r18    both        hand-off pin access        n/a          n/a       n/a      n/a       n/a       n/a    n/a
+r18    smelt_fpu   detailed route, cut LEF    stopped      n/a       n/a      9,970     7,102     n/a    n/a
 =====  ==========  =========================  ===========  ========  =======  ========  ========  =====  ===========
