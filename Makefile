@@ -79,6 +79,12 @@ TILE_CORNERS := SS FF
 merge_gds = GDS_DEF=$(1) GDS_OUT=$(2) QT_QPA_PLATFORM=offscreen \
             klayout -zz -r flow/merge_gds.py > $(3) 2>&1
 
+# The abstract's obstructions cover every layer in use, pins and supply
+# straps included. They are cut back around the pins in the hand-off LEF.
+# $(call pin_access,ABSTRACT,LEF,LOG)
+pin_access = $(or $(PYTHON_EXE),python3) flow/lef_pin_access.py --lef $(1) --out $(2) \
+             --tech-lef $(TECH_LEF) > $(3) 2>&1
+
 INPUTS_fpu_tile_1_synth     := $(TILE_RTL) $(HEADERS) tools/synth.tcl $(TILE_SDC)
 INPUTS_fpu_tile_2_floorplan := $(TILE)/1_synth.v $(TILE_FLOW)/floorplan.tcl $(TILE_SHARE)
 INPUTS_fpu_tile_3_pins      := $(TILE)/2_floorplan.odb $(TILE_FLOW)/pins.tcl $(TILE_SHARE)
@@ -141,12 +147,13 @@ TILE_VIEW_STAGE ?= 10_final
 # $(call tile_views,CORNER,LIBRARY_CORNER)
 tile_views = VIEW_STAGE=$(TILE_VIEW_STAGE) $(call tile_layout,abstract,views_$(1),$(2))
 
-INPUTS_fpu_tile_views_ss := $(TILE)/$(TILE_VIEW_STAGE).odb $(TILE_FLOW)/abstract.tcl flow/views_sdc.tcl $(TILE_SHARE)
-INPUTS_fpu_tile_views_tt := $(INPUTS_fpu_tile_views_ss)
-INPUTS_fpu_tile_views_ff := $(INPUTS_fpu_tile_views_ss)
+INPUTS_fpu_tile_views_tt := $(TILE)/$(TILE_VIEW_STAGE).odb $(TILE_FLOW)/abstract.tcl flow/views_sdc.tcl $(TILE_SHARE)
+INPUTS_fpu_tile_views_ff := $(INPUTS_fpu_tile_views_tt)
+INPUTS_fpu_tile_views_ss := $(INPUTS_fpu_tile_views_tt) flow/lef_pin_access.py
 
-$(TILE)/fpu_tile.lef $(TILE)/fpu_tile_ss.lib &: $(TILE)/views_ss.inputs
+$(TILE)/fpu_tile.lef $(TILE)/fpu_tile_access.lef $(TILE)/fpu_tile_ss.lib &: $(TILE)/views_ss.inputs
 	$(call timed,$(call tile_views,ss,SS),views_ss,$(TILE)/logs/views_ss.log)
+	$(call timed,$(call pin_access,$(TILE)/fpu_tile.lef,$(TILE)/fpu_tile_access.lef,$(TILE)/logs/pin_access.log),pin_access,$(TILE)/logs/pin_access.log)
 
 $(TILE)/fpu_tile_tt.lib: $(TILE)/views_tt.inputs
 	$(call timed,$(call tile_views,tt,TT),views_tt,$(TILE)/logs/views_tt.log)
@@ -182,7 +189,7 @@ groute-tile:    $(TILE)/9_1_groute.odb
 route-tile:     $(TILE)/9_2_route.odb
 eco-tile:       $(TILE)/9_3_eco.odb
 final-tile:     $(TILE)/10_final.gds
-views-tile:     $(TILE)/fpu_tile.lef $(TILE)/fpu_tile_ss.lib $(TILE)/fpu_tile_tt.lib $(TILE)/fpu_tile_ff.lib
+views-tile:     $(TILE)/fpu_tile.lef $(TILE)/fpu_tile_access.lef $(TILE)/fpu_tile_ss.lib $(TILE)/fpu_tile_tt.lib $(TILE)/fpu_tile_ff.lib
 
 tile_check = CHECK_LEVEL=fpu_tile CHECK_STAGE=$(1) CHECK_DEF=$(2) \
              CHECK_SETTINGS=$(TILE_FLOW)/settings.tcl CHECK_SITES=$(TILE)/reports/6_bitslice_sites.tsv \
@@ -468,21 +475,26 @@ block_views = VIEW_DESIGN=smelt_fpu VIEW_DB=$(TOP_FINAL).odb VIEW_CORNER=$(1) VI
 
 TOP_MODE_SDC := constraints/smelt_fpu.func.sdc constraints/smelt_fpu.shift.sdc
 
-INPUTS_smelt_fpu_views_ss := $(TOP_FINAL).odb $(TILE)/fpu_tile_ss.lib scripts/block_views.tcl flow/views_sdc.tcl $(TOP_MODE_SDC)
+INPUTS_smelt_fpu_views_ss := $(TOP_FINAL).odb $(TILE)/fpu_tile_ss.lib scripts/block_views.tcl flow/views_sdc.tcl $(TOP_MODE_SDC) \
+                             flow/lef_pin_access.py
 INPUTS_smelt_fpu_views_ff := $(TOP_FINAL).odb $(TILE)/fpu_tile_ff.lib scripts/block_views.tcl flow/views_sdc.tcl $(TOP_SDC)
 
-$(TOP)/views/smelt_fpu.lef $(TOP)/views/smelt_fpu.v $(TOP)/views/smelt_fpu_ss.lib $(TOP)/views/smelt_fpu_ss.spef \
-$(TOP)/views/smelt_fpu.func.sdc $(TOP)/views/smelt_fpu.shift.sdc &: \
+$(TOP)/views/smelt_fpu.lef $(TOP)/views/smelt_fpu_abstract.lef $(TOP)/views/smelt_fpu.v $(TOP)/views/smelt_fpu_ss.lib \
+$(TOP)/views/smelt_fpu_ss.spef $(TOP)/views/smelt_fpu.func.sdc $(TOP)/views/smelt_fpu.shift.sdc &: \
         $(TOP)/views_ss.inputs
 	@$(call block_views,ss,SS)
+	@$(call pin_access,$(TOP_VIEWS)/smelt_fpu_abstract.lef,$(TOP_VIEWS)/smelt_fpu.lef,$(TOP)/logs/handoff_pin_access.log) \
+	    || { cat $(TOP)/logs/handoff_pin_access.log; exit 1; }
 
 $(TOP)/views/smelt_fpu_ff.lib $(TOP)/views/smelt_fpu_ff.spef &: $(TOP)/views_ff.inputs
 	@$(call block_views,ff,FF)
 
 # Each view is taken from the build under its hand-off name. The tile's
-# parasitics are those that its views session extracted for that corner.
+# parasitics are those that its views session extracted for that corner,
+# and its LEF is the copy with pin access, which the top's flow does not read.
 HANDOFF_VIEWS = $(TOP_FINAL).gds:smelt_fpu.gds \
                 $(TOP_VIEWS)/smelt_fpu.lef:smelt_fpu.lef \
+                $(TILE)/fpu_tile_access.lef:fpu_tile.lef \
                 $(TOP_VIEWS)/smelt_fpu.v:smelt_fpu.v \
                 $(TILE)/10_final.v:fpu_tile.v \
                 $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/smelt_fpu_$(corner).lib:smelt_fpu_$(corner).lib \
@@ -521,7 +533,7 @@ VIEW_CHECKS      := build/checks/views
 VIEW_PYTHON      ?= $(or $(PYTHON_EXE),python3)
 VIEW_TOP_LEF     ?= $(HANDOFF)/smelt_fpu.lef
 VIEW_TOP_GDS     ?= $(HANDOFF)/smelt_fpu.gds
-VIEW_TILE_LEF    ?= $(TILE)/fpu_tile.lef
+VIEW_TILE_LEF    ?= $(HANDOFF)/fpu_tile.lef
 VIEW_TILE_GDS    ?= $(TILE)/10_final.gds
 VIEW_MODEL_DIR   ?= $(HANDOFF)
 VIEW_NETLIST_DIR ?= $(HANDOFF)
@@ -536,15 +548,15 @@ corner_libs_of = case $(1) in ss) libs="$(SS_LIBS)" ;; tt) libs="$(TT_LIBS)" ;; 
 .PHONY: check-views check-views-layout check-views-timing check-views-netlist
 check-views: check-views-layout check-views-timing check-views-netlist
 
-# $(call lef_gds,DESIGN,LEF,GDS)
-lef_gds = $(VIEW_PYTHON) scripts/check_lef_gds.py --design $(1) --lef $(2) --gds $(3) \
+# $(call lef_gds,DESIGN,LEF,GDS,SUPPLY_LAYER)
+lef_gds = $(VIEW_PYTHON) scripts/check_lef_gds.py --design $(1) --lef $(2) --gds $(3) --supply-layer $(4) \
           --tech-lef $(TECH_LEF) --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt \
           > $(VIEW_CHECKS)/lef_gds_$(1).log 2>&1 || status=1; cat $(VIEW_CHECKS)/lef_gds_$(1).log
 
 check-views-layout: handoff
 	@mkdir -p $(VIEW_CHECKS); status=0; \
-	$(call lef_gds,smelt_fpu,$(VIEW_TOP_LEF),$(VIEW_TOP_GDS)); \
-	$(call lef_gds,fpu_tile,$(VIEW_TILE_LEF),$(VIEW_TILE_GDS)); \
+	$(call lef_gds,smelt_fpu,$(VIEW_TOP_LEF),$(VIEW_TOP_GDS),M9); \
+	$(call lef_gds,fpu_tile,$(VIEW_TILE_LEF),$(VIEW_TILE_GDS),M5); \
 	exit $$status
 
 # Each level's Liberty is timed against its netlists and parasitics from

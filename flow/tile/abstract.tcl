@@ -15,7 +15,7 @@ if {[llength $corners] != 1} {
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] .. views_sdc.tcl]
 set views_sdc $build/views_$corner.sdc
-write_views_sdc $sdc $views_sdc
+write_views_sdc $sdc $views_sdc -drop_driving_cells -free_scan_enable
 
 regexp {^([0-9]+)_} $stage -> stage_number
 set ::clock_tree_built [expr {$stage_number >= 8}]
@@ -45,8 +45,10 @@ if {$routed} {
 # ----------------------------------------------------------------------------
 write_timing_model -library_name ${design}_$corner -cell_name $design $build/${design}_$corner.lib
 
-# The abstract blocks M1 to M5 over the whole tile, so the top routes over
-# it on M6 and M7 alone.
+# The abstract blocks M1 to M5 over the whole tile, pins and supply straps
+# included, so the top routes over it on M6 and M7 alone. The top reads
+# this LEF and not the copy with pin access, because with that copy the
+# router left 7,102 violations against the obstruction beside the pins.
 if {$corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $build/$design.lef
 }
