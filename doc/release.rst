@@ -1,21 +1,156 @@
-==============================
-Smelt-FPU Release 1.0 Notes
-==============================
+==========================
+Smelt-FPU Release Notes
+==========================
 
-1 Release
-=========
+1 Release 1.1
+=============
+
+1.1 Release
+-----------
+
+Release 1.1 of Smelt-FPU is the commit of the project's repository whose
+message names it. Its sign-off inputs are those of commit 908f483, on which
+the tile's and then the top's whole sign-off runs were made with
+``--record`` (run record r17). The commits after 908f483 add the run
+records, the recorded figures, pictures and documents. The RTL is the frozen
+RTL of commit 21124ba, and the testbench and its cases are those of Release
+1.0.
+
+1.2 Changes since Release 1.0
+-----------------------------
+
+The changes are given in the following table with the reason for each.
+
+==========================================  ==========================================================  ======
+Change                                      Reason                                                      Record
+==========================================  ==========================================================  ======
+Issue budget 760 ps top, 192 ps tile        the tile's issue inputs held its setup at +1.75 ps, while   r15
+(was 780 and 172 ps)                        the top reached those pins with 73.9 ps to spare
+SL twin for the tile's input, head and      the tile's slowest launch registers; the top's arbiter      r15
+divider registers, and for the top's        pointers ended the top's worst paths on RVT flops
+arbiter pointers
+Minimum input delay of 50 ps on the         the tile put about 320 hold buffers on these pins against   r17
+tile's issue inputs                         0 ps, where the top's shortest paths leave 99.3 ps at FF
+Writeback loop 172 / 508 / 272 ps           the tile's pop path and head outputs were short of 19 ps,   r17
+(was 152 / 548 / 252 ps)                    with 57 ps to spare in the top's part of the loop
+Repair margins 30 ps after the tree and     sign-off asks for 19 ps of setup margin                     r17
+25 ps in the tile's routed repair
+Threshold ECO by timing (tile stage         the named swap of r15 broke with every change of            r17
+9_3_eco, and after the top's routed         synthesis; the new stage names no instance
+repair), replacing the named swap
+One congestion report for each global       the second call's overflow was hidden behind the first      r17
+route call                                  call's report
+Hand-off LEF with pin access and open M9    the 1.0 LEF obstructed every layer over the whole           r18
+supply pins                                 outline, pins and straps included
+GDS header dates written as zero            a rebuilt tree's manifest found no sign-off run             r18
+One SDC writer for the views and the        the hand-off writer was a second copy of the views' one     r18
+hand-off
+``make early-tile`` and ``early-top``       the early run emptied the whole run's report folder         r17
+with their own output folder
+==========================================  ==========================================================  ======
+
+1.3 Hand-off Views
+------------------
+
+``make handoff`` writes the views of Release 1.0 (section 2.2), with the
+following differences. ``smelt_fpu.lef`` and ``fpu_tile.lef`` leave every
+signal pin open to the outline on its layer and give the supply straps
+(M9 at the top, M5 at the tile) as POWER and GROUND pins that no
+obstruction covers. The top's own flow still reads the tile's uncut
+abstract (r18). Both GDS files carry zero dates. The MANIFEST states the
+GDS dates and each LEF's pin access, and names the sign-off run of each
+level whose recorded inputs match the files. ``make check-views`` checks
+the pin access as well (Integration Notes, section 11).
+
+1.4 Runs
+--------
+
+The runs of this release are given in the following table.
+
+=========================== ================================================================
+Run                         Result
+=========================== ================================================================
+fpu_tile, whole run         SIGNOFF PASS, 27 checks, setup +25.9 ps, hold +6.56 ps,
+                            4.70 mW (r17)
+smelt_fpu, whole run        SIGNOFF PASS, 29 checks, levels and goals included, setup
+                            +38.2 ps, hold +6.59 ps, 124.6 mW, 33.6 GFLOP/s (r17)
+project checks              pass: floorplan, scan, four-state, report gate (three pending rows
+                            open), scan shift, flat timing (+25.4 ps, +6.5 ps), hand-off views
+                            and their checks, manifest (r17, r18)
+``make signoff``, clean     started on commit 908f483, not finished when these notes were
+checkout of 908f483         written
+``make ci``, clean clone    passed on commit 908f483 in 1,585 s
+=========================== ================================================================
+
+The figures of both whole runs are in ``runs/signoff.csv``, and the README
+gives each target against its result.
+
+1.5 Open Items
+--------------
+
+The rows of ``signoff/pending`` are given in the following table.
+
+======================================== =====================================================
+Row                                      Figure and reason
+======================================== =====================================================
+targets-smelt_fpu-placed_instances       253,319 placed instances against about 325,000. The
+                                         tiles came out smaller than estimated, TILES_PER_GROUP
+                                         is at its maximum, and nothing is added.
+flow-smelt_fpu-overflow                  the top's global route ends 7,330 tracks over the
+                                         adjusted capacity (10,897 at 1.0), and detailed
+                                         routing clears them (r13, r17).
+flow-fpu_tile-overflow                   the tile's global route ends 6 tracks over the
+                                         adjusted capacity on M4, and detailed routing clears
+                                         them. A tile without overflow moved the top to
+                                         17,075 tracks and a detailed route that did not
+                                         close (r17).
+======================================== =====================================================
+
+The mutant survivors are those of section 2.4.2. The following weaknesses
+were found by runs, probes or reasoning and are not mended in this release.
+
+- The top's placement and global route move with the tile's timing views.
+  Two tiles that differed only in their global-route reserves gave the top
+  7,330 and 17,075 tracks of overflow, and the second did not route (r17).
+- The minimum input delay of 50 ps on the tile's issue inputs holds for the
+  present top. Flat timing shows 62.1 ps of hold at FF on the issue
+  crossing.
+- The threshold ECO orders its swaps by trial on the routed database and
+  was not compared with another order or with resizing.
+- The top's flow reads the tile's LEF without pin access (r18).
+- The integration notes' clock and port timing figures come from the runs
+  that they name (r07, r14) and were not measured again on this release.
+- A request can be NACKed many times in a row while its core's newer
+  requests to the same tile are granted (r09).
+- The divider's tininess round-up is never taken (r16).
+- The timing models hold the 5% derates in their setup and hold
+  constraints but not in their delays, and the kit has one set of RC
+  rules, so the SS and FF parasitics are the same extraction.
+- The project's SDC picks its port reference register afresh in each
+  session (r11). The hand-off SDC names one register.
+- At 2 tiles a group, sixteen stall corners of queue_stall are not reached,
+  and no layout or sign-off ran at 2 or 3 tiles a group (r09).
+- The twin-tag case with two tiles sends the same op to both (r08).
+- The tile-level step of the tile 8 proof and the harness of the top 13
+  proof rest on reading the RTL (r08).
+
+2 Release 1.0
+=============
+
+2.1 Release
+-----------
 
 Release 1.0 of Smelt-FPU is the commit of the project's repository whose
 message names it. It holds the frozen RTL of commit 21124ba at TILES_PER_GROUP of 4, the tile
 layout that the tile's whole sign-off run passed, and the top layout of the
 committed flow, which the top's whole sign-off run passed. Both runs were
 made at commit 6fd6cea, whose recorded sign-off inputs the release commit
-holds unchanged, and are described in section 3 and run record r14. The layout is the one
+holds unchanged, and are described in section 2.3 and run record r14. The layout is the one
 first built at commit 15421fb, which the committed flow rebuilds exactly at
 four threads.
 
-2 Hand-off Views
-================
+2.2 Hand-off Views
+------------------
 
 ``make handoff`` writes the views of the following table into
 ``build/handoff`` from the committed files. A view that can't be built
@@ -39,8 +174,8 @@ MANIFEST                     size and sha256 of each file, the commit, and the s
 ``make check-views`` holds the views against the GDS, flat timing and the
 signed-off netlists (run record r10).
 
-3 Sign-off
-==========
+2.3 Sign-off
+------------
 
 The runs that signed this commit off are given in the following table.
 
@@ -57,11 +192,11 @@ CI on a clean clone         ``make ci`` passed on commit bf4d640 in 2,784 s
 The figures of both runs are in ``runs/signoff.csv`` (written with
 ``--record``), and the README gives each target against its result.
 
-4 Open Items
-============
+2.4 Open Items
+--------------
 
-4.1 Pending
------------
+2.4.1 Pending
+~~~~~~~~~~~~~
 
 The rows of ``signoff/pending`` are given in the following table.
 
@@ -70,15 +205,15 @@ Row                                      Figure and reason
 ======================================== =====================================================
 targets-smelt_fpu-placed_instances       264,190 placed instances against about 325,000. The
                                          tiles came out smaller than estimated, TILES_PER_GROUP
-                                         is at its maximum, and nothing is added (section 4.3).
+                                         is at its maximum, and nothing is added (section 2.4.3).
 flow-smelt_fpu-overflow                  the top's global route ends 10,897 tracks over the
                                          adjusted capacity in 5,184 gcells, and detailed
                                          routing clears them. Nine attempts, the best at 3,732
                                          tracks, are recorded in r13.
 ======================================== =====================================================
 
-4.2 Mutant Survivors
---------------------
+2.4.2 Mutant Survivors
+~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off's mutant check lists three survivors, since it does not read the
 project's proofs (run record r08). The following table gives each.
@@ -101,16 +236,16 @@ the falling edge           (equivalence gave no answer). That the tile reads the
                            while done is high rests on reading the RTL.
 ========================== ===================================================================
 
-4.3 Size
---------
+2.4.3 Size
+~~~~~~~~~~
 
 The design has 264,190 placed instances against the specification's
 estimate of about 325,000 (Smelt-FPU Specification, section 9.3). Each tile
 has about 11,500 against 18,000 and TILES_PER_GROUP is at its maximum.
 Nothing is added to reach the count.
 
-4.4 Weaknesses
---------------
+2.4.4 Weaknesses
+~~~~~~~~~~~~~~~~
 
 The following weaknesses were found by runs, probes or reasoning and are
 not mended in this release.
@@ -158,4 +293,4 @@ not mended in this release.
   release. CI's clean clone rebuilt both levels' DEF and netlists byte for
   byte (r14).
 - The top's global route still needs detailed routing to clear its
-  overflow (section 4.1 and r13).
+  overflow (section 2.4.1 and r13).

@@ -40,6 +40,9 @@ r14    fpu_tile    final, release sign-off    +1.75        0         +4.78    0 
 r14    smelt_fpu   final, release sign-off    +42.0        0         +7.8     10,897    0         70285  8,788.8
 r15    fpu_tile    final, sign-off            +7.21        0         +6.71    0         0         10602  1,397.2
 r16    smelt_fpu   proof of top mutant 5      n/a          n/a       n/a      n/a       n/a       n/a    n/a
+r17    fpu_tile    final, sign-off 908f483    +25.9        0         +6.56    6         0         10350  1,366.2
+r17    smelt_fpu   final, sign-off 908f483    +38.2        0         +6.59    7,330     0         68806  8,775.2
+r17    smelt_fpu   route, zero-overflow tile  stopped      n/a       n/a      17,075    973       n/a    n/a
 r18    both        hand-off pin access        n/a          n/a       n/a      n/a       n/a       n/a    n/a
 r18    smelt_fpu   detailed route, cut LEF    stopped      n/a       n/a      9,970     7,102     n/a    n/a
 =====  ==========  =========================  ===========  ========  =======  ========  ========  =====  ===========

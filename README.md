@@ -15,63 +15,57 @@ The routed top level (334.80 x 167.40 um), drawn without the supply grid by
 `make image-top`. The tile's routed layout is
 [doc/images/fpu_tile_routed.png](doc/images/fpu_tile_routed.png).
 
-## Release 1.0
+## Release 1.1
 
-This is Release 1.0 (`doc/release.rst`). Both levels are **signed off**: the
+This is Release 1.1 (`doc/release.rst`). Both levels are **signed off**: the
 whole sign-off run of `fpu_tile` and then that of `smelt_fpu` each ended in
-SIGNOFF PASS on commit `6fd6cea` (run record r14, figures in
+SIGNOFF PASS on commit `908f483` with `--record` (run record r17, figures in
 `runs/signoff.csv`), and the project's own checks pass on the same build.
-Every figure below comes from that commit and its build, whose layout the
-committed flow rebuilds exactly (first built at `15421fb`). Later commits
-change documents, run records, the pending list, the make rules that empty
-each global-route stage's congestion report first and the project's own check
-scripts, none of them an input of the sign-off runs (the hand-off manifest of
-commit bf4d640 finds every recorded input unchanged). The hand-off views are
-built by `make handoff` and checked by `make check-views`.
+Every figure below comes from that commit and its build. Later commits add
+the run records, the recorded figures, the pictures and the documents, none
+of them an input of the sign-off runs.
 
-### Since Release 1.0
-
-Commits after the release change the tile (issue budget split 760 ps top /
-192 ps tile, SL launch registers and exponent chain, run r15) and give the
-top's arbiter pointer registers the SL twin. On commit `c0ad50e` the tile's
-whole sign-off run ended in SIGNOFF PASS (27 checks; setup +7.21 ps, hold
-+6.71 ps, 4.82 mW; recorded in `runs/signoff.csv`), and `make ci` passed on a
-clean clone in 4,294 s. The top flow of the same commit ended with setup
-+15.8 ps at SS and hold +6.5 ps at FF in its own final report, but the top's
-whole sign-off run was **not run** on this commit: the top layout of HEAD
-is not signed off, and the top figures in the table below are still those of
-Release 1.0 (r14). The tile rows of the table also give r14; r15 and
-`runs/signoff.csv` hold the tile's new figures.
+Release 1.1 holds the tile and the top at 2% of the period (19 ps) of setup
+margin in their own runs and in flat timing. The tile's issue inputs have a
+minimum input delay of 50 ps, the writeback loop gives 20 ps more to the
+tile at each end, and a threshold ECO on the routed database, which finds
+its cells by timing, replaces the swap of named cells (r17). The hand-off
+LEFs give every pin and the supply straps open access, the GDS files are
+written with zero dates, and one writer makes every SDC copy (r18).
+Release 1.0 (commit `6fd6cea`, r14) is described in `doc/release.rst`,
+section 2.
 
 ## Targets against measured results
 
-The targets are those of the specification. "Tile run" and "top run" are
-the whole sign-off runs of r14, "flow" the top flow's own final report,
-"flat" the project's flat timing of the top with every tile's netlist and
-parasitics, "targets" the project's layout target script and "bench" the
-testbench's workload run.
+The targets are those of the specification, with the 19 ps setup margin of
+the release. "Tile run" and "top run" are the whole sign-off runs of r17,
+"flow" the level's own final report, "flat" the project's flat timing of
+the top with every tile's netlist and parasitics, "targets" the project's
+layout target script and "bench" the testbench's workload run, all on
+commit `908f483`.
 
 | Target | Limit | Tile | Top | Source |
 |---|---|---|---|---|
-| Setup at SS, 952 ps | >= 0 | +1.75 ps | +42.0 ps; flat +7.1 ps | tile run; top run; flat |
-| Hold at FF (and SS) | >= 0 | +4.78 ps | +7.8 ps (SS +23.2 ps); flat +7.9 ps | tile run; top run; flat |
+| Setup at SS, 952 ps | >= +19 ps | +25.9 ps | +38.2 ps; flat +25.4 ps | tile run; top run; flat |
+| Hold at FF (and SS) | >= +5 ps | +6.56 ps (SS +19.7 ps) | +6.59 ps (SS +21.0 ps); flat +6.5 ps | tile run; top run; flat |
 | FMAs a cycle, sustained | >= 16 | 16 | 16 | bench |
 | Peak throughput | >= 33.6 GFLOP/s | | 33.6 (16 x 2 / 0.952 ns) | top run |
 | Uncontended FMA latency | <= 14 cycles | 8 | 8 | bench |
 | Accept/NACK offset | <= 4 cycles | 2 | 2 | bench |
-| Tile utilization | 72% | 72.1% at floorplan, 77.4% routed | | targets |
+| Tile utilization | 72% | 74.3% routed | | targets |
 | Plain channels | <= 8 um | | 7.992 um | targets |
-| SLVT share | <= 35% | 23.4% | 20.1% | targets |
-| Static IR drop | 0.8% tile, 1.2% top | 0.22% (1.54 mV) | 1.11% (7.75 mV), with 79.1 mW in the tiles | tile run; top run |
-| Bit-slice registers at final route | within 1 um | 0 um (301 registers) | | targets |
-| Port-register skew | <= 30 ps | 6.6 ps | 22.5 ps (top run: 22.0 ps) | targets; top run |
-| Top registers against tile clock arrival | within 30 ps | | 12.6 ps | targets |
+| SLVT share | <= 35% | 17.2% | 19.7% | targets |
+| Static IR drop | 0.8% tile, 1.2% top | 0.17% (1.20 mV) | 1.05% (7.37 mV), with 75.3 mW in the tiles | tile run; top run |
+| Bit-slice registers at final route | within 1 um | 0 um | | targets |
+| Port-register skew | <= 30 ps | 3.0 ps (tile run 4.7 ps) | 14.2 ps (top run 13.0 ps) | targets; top run |
+| Top registers against tile clock arrival | within 30 ps | | 23.6 ps | targets |
 | Router and DRC violations | 0 | 0, 0 | 0, 0 | flow; tile run; top run |
-| Placed instances | about 325,000 | 11,508 a tile | 264,190 in all (pending) | r12; targets |
+| Global-route overflow | 0 | 6 tracks (pending) | 7,330 tracks (pending; 10,897 at 1.0) | flow |
+| Placed instances | about 325,000 | 10,921 a tile | 253,319 in all (pending) | targets |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 28 of 30, 20 of 20 | tile run; top run |
 | Coverage | 90% lines and branches | 98.6%, 99.3% | 98.98%, 99.38% | tile run; top run |
 | Die area | 1,961.9 um2 tile, 56,045.6 um2 top | 1,961.9 um2 | 56,045.5 um2 | tile run; top run |
-| Workload power (TT) | | 4.94 mW | 127.9 mW (79.1 mW in the tiles) | tile run; top run |
+| Workload power (TT) | | 4.70 mW (4.94 at 1.0) | 124.6 mW (127.9 at 1.0), 75.3 mW in the tiles | tile run; top run |
 
 ## Status
 
@@ -84,7 +78,11 @@ Closed:
 - Full-size RTL at 4 tiles a group, frozen at `21124ba`. The bench's twelve
   runs pass at 4 in the simulator and in sign-off's build, and at 2 and 3
   tiles a group in the simulator (`make bench-sizes`, r09).
-- Both levels routed to GDS with zero router violations, and signed off.
+- Both levels routed to GDS with zero router violations, and signed off
+  with at least 19 ps of setup slack at SS and 5 ps of hold at FF, also in
+  flat timing (r17).
+- Threshold swaps by timing on the routed database of each level, with no
+  synthesized name in the scripts (r17).
 - Flat timing, scan shift simulation of all chains, four-state reset check,
   floorplan and scan checks, layout targets and equivalence of each level's
   final netlist (`make signoff-checks`).
@@ -96,29 +94,25 @@ Closed:
   written with zero dates, so a rebuild gives the same bytes (r18).
 
 Open (`doc/release.rst` lists each with its reason):
-- Placed instances are 264,190 against about 325,000 (pending). The tiles
-  came out at about 11,500 placed instances against 18,000, TILES_PER_GROUP
+- Placed instances are 253,319 against about 325,000 (pending). The tiles
+  came out at about 10,900 placed instances against 18,000, TILES_PER_GROUP
   is at its maximum, and nothing is added to reach the count.
-- Global route of the top ends 10,897 tracks over the adjusted capacity
-  (pending, r13). Detailed routing clears it. The best of nine attempts
-  left 3,732 tracks but could not be routed without pins over their slew
-  and load limits.
+- Global route of the top ends 7,330 tracks over the adjusted capacity
+  (pending, r13, r17), and that of the tile 6 tracks (pending, r17).
+  Detailed routing clears both. The top's count moves with the tile's
+  timing views: a tile with no overflow gave a top of 17,075 tracks whose
+  detailed route did not close.
 - Mutant survivors: all three are proved by the project's own proofs
   (r08, r16), each with a step from the proved unit to its level that
   rests on reading the RTL. Sign-off lists all three.
-- The top's static drop leaves less than 0.1% of its 1.2% share.
+- The top's static drop is 1.05% of its 1.2% share.
 - A request can be refused many times in a row while its core's newer
   requests to the same tile win (r09). The arbitration bounds the NACKs of
   a core, not of one request.
-- The worst-path analysis (r11) found the next 20 ps of the tile's FMA
-  path in threshold swaps of 110 cells a tile, not applied because it
-  would change the tile's views and with them the whole top layout.
-- `make signoff` as a whole was not run from a clean checkout of the
-  release. CI's clean clone rebuilt the same DEF, netlists and GDS records
-  (r14). The release's GDS files differ from build to build in their dates,
-  which later builds write as zero (r18).
 - The top's flow reads the tile's LEF without pin access, because the router
   left 7,102 violations at the tiles' pins with the cut one (r18).
+- `make signoff` from a clean checkout of `908f483` was started and had not
+  finished when this README was written.
 
 ## Layout of the repository
 
@@ -143,7 +137,7 @@ The test command, which CI runs on a clean clone, is:
 
     make ci
 
-On a clean clone of commit `bf4d640` it passed in 2,784 s (46 minutes). It runs the
+On a clean clone of commit `908f483` it passed in 1,585 s (26 minutes). It runs the
 sign-off command on the sources (lock, design, bench, coverage and mutants),
 the testbench at TILES_PER_GROUP of 2 and 3 (`make bench-sizes`), the flow of
 both levels at full size to routed GDS, the equivalence check of the last
