@@ -77,8 +77,12 @@ smelt_fpu, whole run        SIGNOFF PASS, 29 checks, levels and goals included, 
 project checks              pass: floorplan, scan, four-state, report gate (three pending rows
                             open), scan shift, flat timing (+25.4 ps, +6.5 ps), hand-off views
                             and their checks, manifest (r17, r18)
-``make signoff``, clean     started on commit 908f483, not finished when these notes were
-checkout of 908f483         written
+``make signoff``, clean     exit 0 in 4,809 s on the release commit 7e9a84c: fpu_tile SIGNOFF
+checkout                    PASS (28 checks), smelt_fpu SIGNOFF PASS (30 checks), each with its
+                            record check, and every project check passing. On 908f483,
+                            whose ``runs/signoff.csv`` still held the earlier figures, the
+                            same figures came out and the record checks failed (exit 2,
+                            4,999 s)
 ``make ci``, clean clone    passed on commit 908f483 in 1,585 s
 =========================== ================================================================
 

@@ -216,6 +216,26 @@ which 75.3 mW in the tiles. Static drop is 0.17% at the tile and 1.05% at
 the top, within their 0.8% and 1.2% shares. SLVT is 17.2% of the tile's
 cells and 19.7% of the top's.
 
+``make signoff`` was run from a clean checkout of the release commit
+7e9a84c, which adds the recorded figures to 908f483. It ended with exit
+status 0 in 4,809 s, with every figure of both levels equal to the recorded
+one.
+
+.. code-block:: text
+
+   SIGNOFF PASS fpu_tile: 28 passed; not applicable: frozen, macros, antenna,
+   rebuilt, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS smelt_fpu: 30 passed; not applicable: frozen, antenna, rebuilt,
+   faults
+
+A first run from a clean checkout of 908f483 gave the same figures, but
+that commit still held the figures of Release 1.0 and r15 in
+``runs/signoff.csv``. Its record checks failed on them (for example
+``fail power_mw: 4.7042, recorded as 4.8225``), the top's levels check
+failed on the tile's verdict, and the run ended with exit status 2 in
+4,999 s. ``make ci`` on a clean clone of 908f483 passed in 1,585 s.
+
 5 Not Checked
 -------------
 
