@@ -80,10 +80,13 @@ merge_gds = GDS_DEF=$(1) GDS_OUT=$(2) QT_QPA_PLATFORM=offscreen \
             klayout -zz -r flow/merge_gds.py > $(3) 2>&1
 
 # The abstract's obstructions cover every layer in use, pins and supply
-# straps included. They are cut back around the pins in the hand-off LEF.
-# $(call pin_access,ABSTRACT,LEF,LOG)
+# straps included. They are cut back around the pins in the LEF that the
+# top's flow reads and that is handed off; the block's metal inside a cut,
+# read from its GDS, stays obstructed.
+# $(call pin_access,ABSTRACT,LEF,LOG,GDS)
 pin_access = $(or $(PYTHON_EXE),python3) flow/lef_pin_access.py --lef $(1) --out $(2) \
-             --tech-lef $(TECH_LEF) > $(3) 2>&1
+             --tech-lef $(TECH_LEF) --top-layer M9 $(if $(4),--gds $(4) --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt,--unrouted) \
+             > $(3) 2>&1
 
 INPUTS_fpu_tile_1_synth     := $(TILE_RTL) $(HEADERS) tools/synth.tcl $(TILE_SDC)
 INPUTS_fpu_tile_2_floorplan := $(TILE)/1_synth.v $(TILE_FLOW)/floorplan.tcl $(TILE_SHARE)
@@ -149,11 +152,13 @@ tile_views = VIEW_STAGE=$(TILE_VIEW_STAGE) $(call tile_layout,abstract,views_$(1
 
 INPUTS_fpu_tile_views_tt := $(TILE)/$(TILE_VIEW_STAGE).odb $(TILE_FLOW)/abstract.tcl flow/views_sdc.tcl $(TILE_SHARE)
 INPUTS_fpu_tile_views_ff := $(INPUTS_fpu_tile_views_tt)
-INPUTS_fpu_tile_views_ss := $(INPUTS_fpu_tile_views_tt) flow/lef_pin_access.py
+# The LEF is cut from the routed tile's layout; a placed tile has none.
+TILE_VIEW_GDS := $(if $(filter 10_final,$(TILE_VIEW_STAGE)),$(TILE)/10_final.gds)
+INPUTS_fpu_tile_views_ss := $(INPUTS_fpu_tile_views_tt) flow/lef_pin_access.py $(TILE_VIEW_GDS)
 
-$(TILE)/fpu_tile.lef $(TILE)/fpu_tile_access.lef $(TILE)/fpu_tile_ss.lib &: $(TILE)/views_ss.inputs
+$(TILE)/fpu_tile.lef $(TILE)/fpu_tile_abstract.lef $(TILE)/fpu_tile_ss.lib &: $(TILE)/views_ss.inputs
 	$(call timed,$(call tile_views,ss,SS),views_ss,$(TILE)/logs/views_ss.log)
-	$(call timed,$(call pin_access,$(TILE)/fpu_tile.lef,$(TILE)/fpu_tile_access.lef,$(TILE)/logs/pin_access.log),pin_access,$(TILE)/logs/pin_access.log)
+	$(call timed,$(call pin_access,$(TILE)/fpu_tile_abstract.lef,$(TILE)/fpu_tile.lef,$(TILE)/logs/pin_access.log,$(TILE_VIEW_GDS)),pin_access,$(TILE)/logs/pin_access.log)
 
 $(TILE)/fpu_tile_tt.lib: $(TILE)/views_tt.inputs
 	$(call timed,$(call tile_views,tt,TT),views_tt,$(TILE)/logs/views_tt.log)
@@ -189,7 +194,7 @@ groute-tile:    $(TILE)/9_1_groute.odb
 route-tile:     $(TILE)/9_2_route.odb
 eco-tile:       $(TILE)/9_3_eco.odb
 final-tile:     $(TILE)/10_final.gds
-views-tile:     $(TILE)/fpu_tile.lef $(TILE)/fpu_tile_access.lef $(TILE)/fpu_tile_ss.lib $(TILE)/fpu_tile_tt.lib $(TILE)/fpu_tile_ff.lib
+views-tile:     $(TILE)/fpu_tile.lef $(TILE)/fpu_tile_abstract.lef $(TILE)/fpu_tile_ss.lib $(TILE)/fpu_tile_tt.lib $(TILE)/fpu_tile_ff.lib
 
 tile_check = CHECK_LEVEL=fpu_tile CHECK_STAGE=$(1) CHECK_DEF=$(2) \
              CHECK_SETTINGS=$(TILE_FLOW)/settings.tcl CHECK_SITES=$(TILE)/reports/6_bitslice_sites.tsv \
@@ -476,14 +481,14 @@ block_views = VIEW_DESIGN=smelt_fpu VIEW_DB=$(TOP_FINAL).odb VIEW_CORNER=$(1) VI
 TOP_MODE_SDC := constraints/smelt_fpu.func.sdc constraints/smelt_fpu.shift.sdc
 
 INPUTS_smelt_fpu_views_ss := $(TOP_FINAL).odb $(TILE)/fpu_tile_ss.lib scripts/block_views.tcl flow/views_sdc.tcl $(TOP_MODE_SDC) \
-                             flow/lef_pin_access.py
+                             flow/lef_pin_access.py $(TOP_FINAL).gds
 INPUTS_smelt_fpu_views_ff := $(TOP_FINAL).odb $(TILE)/fpu_tile_ff.lib scripts/block_views.tcl flow/views_sdc.tcl $(TOP_SDC)
 
 $(TOP)/views/smelt_fpu.lef $(TOP)/views/smelt_fpu_abstract.lef $(TOP)/views/smelt_fpu.v $(TOP)/views/smelt_fpu_ss.lib \
 $(TOP)/views/smelt_fpu_ss.spef $(TOP)/views/smelt_fpu.func.sdc $(TOP)/views/smelt_fpu.shift.sdc &: \
         $(TOP)/views_ss.inputs
 	@$(call block_views,ss,SS)
-	@$(call pin_access,$(TOP_VIEWS)/smelt_fpu_abstract.lef,$(TOP_VIEWS)/smelt_fpu.lef,$(TOP)/logs/handoff_pin_access.log) \
+	@$(call pin_access,$(TOP_VIEWS)/smelt_fpu_abstract.lef,$(TOP_VIEWS)/smelt_fpu.lef,$(TOP)/logs/handoff_pin_access.log,$(TOP_FINAL).gds) \
 	    || { cat $(TOP)/logs/handoff_pin_access.log; exit 1; }
 
 $(TOP)/views/smelt_fpu_ff.lib $(TOP)/views/smelt_fpu_ff.spef &: $(TOP)/views_ff.inputs
@@ -491,10 +496,10 @@ $(TOP)/views/smelt_fpu_ff.lib $(TOP)/views/smelt_fpu_ff.spef &: $(TOP)/views_ff.
 
 # Each view is taken from the build under its hand-off name. The tile's
 # parasitics are those that its views session extracted for that corner,
-# and its LEF is the copy with pin access, which the top's flow does not read.
+# and its LEF is the one with pin access that the top's flow reads.
 HANDOFF_VIEWS = $(TOP_FINAL).gds:smelt_fpu.gds \
                 $(TOP_VIEWS)/smelt_fpu.lef:smelt_fpu.lef \
-                $(TILE)/fpu_tile_access.lef:fpu_tile.lef \
+                $(TILE)/fpu_tile.lef:fpu_tile.lef \
                 $(TOP_VIEWS)/smelt_fpu.v:smelt_fpu.v \
                 $(TILE)/10_final.v:fpu_tile.v \
                 $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/smelt_fpu_$(corner).lib:smelt_fpu_$(corner).lib \
@@ -549,7 +554,7 @@ corner_libs_of = case $(1) in ss) libs="$(SS_LIBS)" ;; tt) libs="$(TT_LIBS)" ;; 
 check-views: check-views-layout check-views-timing check-views-netlist
 
 # $(call lef_gds,DESIGN,LEF,GDS,SUPPLY_LAYER)
-lef_gds = $(VIEW_PYTHON) scripts/check_lef_gds.py --design $(1) --lef $(2) --gds $(3) --supply-layer $(4) \
+lef_gds = $(VIEW_PYTHON) scripts/check_lef_gds.py --design $(1) --lef $(2) --gds $(3) --supply-layer $(4) --top-layer M9 \
           --tech-lef $(TECH_LEF) --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt \
           > $(VIEW_CHECKS)/lef_gds_$(1).log 2>&1 || status=1; cat $(VIEW_CHECKS)/lef_gds_$(1).log
 

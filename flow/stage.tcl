@@ -80,6 +80,33 @@ proc report_stage {name} {
     }
 }
 
+# Violations that a detailed route's report lists, with an error where the
+# router wrote no report
+proc route_violations {report} {
+    if {![file exists $report]} {
+        error "no violation report $report"
+    }
+    set count 0
+    set channel [open $report]
+    while {[gets $channel line] >= 0} {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr count
+        }
+    }
+    close $channel
+    return $count
+}
+
+# True once the block holds a signal net with wiring
+proc block_is_routed {block} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Writes the stage's database, and a DEF for the tools that can't read it.
 proc save_stage {name} {
     write_db $::build/$name.odb

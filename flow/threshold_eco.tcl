@@ -17,6 +17,19 @@
 # left below 0 ps. A round that together takes hold under the floor is
 # undone, and its cells are not tried again.
 
+# ----------------------------------------------------------------------------
+# Settings of both levels
+# ----------------------------------------------------------------------------
+# Sign-off asks for 19 ps of setup slack (2% of the period), and its own
+# extraction read the tile 1 to 2 ps better than the flow's.
+set eco_setup_target   25
+set eco_hold_floor     6
+set eco_vt_ladder      {R L SL}
+set eco_fast_limit     0.35
+set eco_path_count     200
+set eco_round_cells    20
+set eco_rounds         30
+
 # Outline and pin shapes of a master, for the twin check.
 proc eco_pin_shapes {master} {
     set shapes [list [$master getWidth] [$master getHeight]]
@@ -76,6 +89,18 @@ proc eco_fast_share {block fast_vt} {
     list $fast $cells
 }
 
+# Unit of a swapped cell: the first level of its name. Synthesis names
+# combinational cells without one, so those go under the unit of the
+# endpoint of their worst path, or under its port for an output.
+proc eco_unit {cell endpoint} {
+    foreach name [list $cell $endpoint] {
+        if {[regexp {^([^./]+)\.} $name -> unit]} {
+            return $unit
+        }
+    }
+    return "port [regsub {\[.*$} $endpoint {}]"
+}
+
 proc eco_worst_hold {} {
     set worst 1e30
     foreach scene [sta::scenes] {
@@ -95,14 +120,7 @@ proc threshold_eco {stage} {
     # ------------------------------------------------------------------------
     # Routed database only
     # ------------------------------------------------------------------------
-    set routed 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-            set routed 1
-            break
-        }
-    }
-    if {!$routed} {
+    if {![block_is_routed $block]} {
         error "threshold ECO: [$block getName] has no routed signal net"
     }
 
@@ -156,6 +174,7 @@ proc threshold_eco {stage} {
 
             set pins [lmap endpoint $ends_through {dict get $endpoints $endpoint}]
             set before [lmap pin $pins {eco_slack $pin}]
+            set worst_end [lindex $ends_through [lindex [lsort -real -indices $before] 0]]
             set leak_before [eco_leakage $inst $slow_scene]
             $inst swapMaster $twin
             set after [lmap pin $pins {eco_slack $pin}]
@@ -173,7 +192,7 @@ proc threshold_eco {stage} {
             }
             if {$gain <= 0.0} continue
             set leak [expr {max(($leak_after - $leak_before) * 1e9, 1e-3)}]
-            lappend scores [list $name $gain $leak [expr {$gain / $leak}]]
+            lappend scores [list $name $gain $leak [expr {$gain / $leak}] $twin [eco_unit $name $worst_end]]
         }
         puts [format "threshold ECO round %d: %d endpoints under %.1f ps, %d cells on their paths, %d with a gain" \
             $round [dict size $endpoints] $target [dict size $through] [llength $scores]]
@@ -186,16 +205,15 @@ proc threshold_eco {stage} {
         set swapped {}
         foreach score [lsort -real -decreasing -index 3 $scores] {
             if {[llength $swapped] >= $::eco_round_cells} break
-            lassign $score name gain leak
+            lassign $score name gain leak ratio twin unit
             set inst [$block findInst $name]
             set master [$inst getMaster]
-            set twin [eco_twin $master $ladder]
             if {[string match *_$fast_vt [$twin getName]]} {
                 if {$fast + 1 > $::eco_fast_limit * $cells} continue
                 incr fast
             }
             $inst swapMaster $twin
-            lappend swapped [list $inst $master $twin $gain $leak $name]
+            lappend swapped [list $inst $master $twin $gain $leak $name $unit]
         }
         if {[llength $swapped] == 0} break
 
@@ -214,10 +232,10 @@ proc threshold_eco {stage} {
         }
 
         foreach swap $swapped {
-            lassign $swap inst master twin gain leak
+            lassign $swap inst master twin gain leak name unit
             puts $log [format "%-5d %-44s %-24s %-24s %9.2f %9.3f" $round [$inst getName] \
                 [$master getName] [$twin getName] $gain $leak]
-            lappend all_swaps [list [$inst getName] [$master getName]]
+            lappend all_swaps [list [$inst getName] [$master getName] $unit]
         }
         incr total [llength $swapped]
         puts [format "threshold ECO round %d: %d swaps, worst setup %.1f ps, worst hold %.1f ps" \
@@ -248,9 +266,8 @@ proc threshold_eco {stage} {
     set kinds [dict create]
     set units [dict create]
     foreach swap $all_swaps {
-        lassign $swap name master
+        lassign $swap name master unit
         regsub {_ASAP7_.*$} $master {} kind
-        set unit [expr {[regexp {^([^.]+)\.} $name -> prefix] ? $prefix : "(top)"}]
         dict incr kinds "$kind [lindex [split $master _] end]"
         dict incr units $unit
     }

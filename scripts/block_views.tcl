@@ -22,6 +22,7 @@ set block [ord::get_db_block]
 # Constraints for the views
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] .. flow views_sdc.tcl]
+source [file join [file dirname [info script]] .. flow stage.tcl]
 set views_sdc $out/${design}_views_$corner.sdc
 write_views_sdc $::env(VIEW_SDC) $views_sdc -drop_driving_cells -free_scan_enable
 
@@ -46,14 +47,7 @@ if {$corner eq "ss" && [info exists ::env(VIEW_HANDOFF_SDC)]} {
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
-set routed 0
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-        set routed 1
-        break
-    }
-}
-if {!$routed} {
+if {![block_is_routed $block]} {
     error "$database has no routed wires, and hand-off views come from a routed database"
 }
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

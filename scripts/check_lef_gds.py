@@ -149,25 +149,57 @@ def read_stack(tech_lef):
 
 
 def read_spacing(tech_lef):
-    """Minimum spacing of each routing layer: its SPACING statement, or the
-    first entry of its spacing table."""
-    spacing = {}
+    """Spacing rules of each routing layer: the minimum spacing, and from
+    the parallel-run spacing table the width from which metal is wide, the
+    run lengths and the wide row's spacings."""
+    rules = {}
     name = None
-    table = False
+    words = []
     with open(tech_lef) as source:
         for line in source:
-            words = line.split()
-            if len(words) >= 2 and words[0] == "LAYER" and words[1] != "LEF58_TYPE":
-                name, table = words[1], False
-            elif name is None or name in spacing:
+            if line.startswith("LAYER "):
+                name = line.split()[1]
+                rules[name] = {"kind": None, "spacing": None, "table": None}
                 continue
-            elif words[:1] == ["SPACING"]:
-                spacing[name] = float(words[1])
-            elif words[:1] == ["SPACINGTABLE"]:
-                table = True
-            elif table and words[:1] == ["WIDTH"] and len(words) >= 3:
-                spacing[name] = float(words[2])
-    return spacing
+            if name is None:
+                continue
+            text = line.split("#")[0].replace(";", " ; ").split()
+            if text[:1] == ["TYPE"]:
+                rules[name]["kind"] = text[1]
+            elif text[:1] == ["END"] and text[1:2] == [name]:
+                name = None
+            elif text[:1] == ["SPACING"] and rules[name]["spacing"] is None:
+                rules[name]["spacing"] = float(text[1])
+            elif text[:1] == ["SPACINGTABLE"] or words:
+                words.extend(text)
+                if ";" in words:
+                    table = words[:words.index(";")]
+                    words = []
+                    if rules[name]["kind"] != "ROUTING":
+                        continue
+                    if table[1:2] != ["PARALLELRUNLENGTH"]:
+                        raise LefError("layer %s: spacing table %s not understood" % (name, " ".join(table[:3])))
+                    rows = " ".join(table[2:]).split("WIDTH")
+                    lengths = [float(value) for value in rows[0].split()]
+                    wide = [float(value) for value in rows[-1].split()]
+                    if len(rows) < 3 or len(wide) != len(lengths) + 1:
+                        raise LefError("layer %s: spacing table rows not understood" % name)
+                    rules[name]["table"] = (wide[0], lengths, wide[1:])
+                    if rules[name]["spacing"] is None:
+                        rules[name]["spacing"] = float(rows[1].split()[1])
+    return {layer: rule for layer, rule in rules.items()
+            if rule["kind"] == "ROUTING" and rule["spacing"] is not None}
+
+
+def wide_spacing(rule, run):
+    """Spacing from wide metal along a parallel run of the given length,
+    and the width from which metal is wide; the minimum spacing for a layer
+    without a table."""
+    if rule["table"] is None:
+        return rule["spacing"], None
+    width, lengths, spacings = rule["table"]
+    column = max(index for index, length in enumerate(lengths) if length <= run)
+    return max(spacings[column], rule["spacing"]), width
 
 
 # ----------------------------------------------------------------------------
@@ -183,6 +215,14 @@ def lef_box(values, origin, dbu):
 
 def show(box, dbu):
     return "(%.3f %.3f %.3f %.3f)" % (box.left * dbu, box.bottom * dbu, box.right * dbu, box.top * dbu)
+
+
+def wide_part(region, width):
+    """The parts of an obstruction at least the given width across."""
+    if width is None:
+        return region
+    half = int(width // 2) + 1
+    return region.sized(-half).sized(half) & region
 
 
 def edge_path(box, outline, margin):
@@ -249,6 +289,7 @@ def main():
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--layer-map", required=True, help="the kit's KLayout technology file")
     parser.add_argument("--supply-layer", required=True, help="layer of the supply straps")
+    parser.add_argument("--top-layer", required=True, help="highest routing layer of a parent's signals and grid")
     arguments = parser.parse_args()
 
     failures = []
@@ -415,12 +456,23 @@ def main():
     # ------------------------------------------------------------------------
     # A signal pin shape must have a path to its nearest outline edge on its
     # own layer, as wide as the shape plus the layer's minimum spacing on
-    # each side, that no obstruction on that layer overlaps. The supply
-    # straps must be POWER and GROUND pins, and no obstruction on their
-    # layer may overlap them.
+    # each side, that no obstruction on that layer overlaps. The kit takes
+    # an obstruction as metal of its drawn width (USEMINSPACING OBS OFF),
+    # so the path widened by the wide-metal spacing, at the path's length,
+    # must also clear every part of the obstruction that is wide. The
+    # supply straps must be POWER and GROUND pins, no obstruction on their
+    # layer may overlap them, and none that is wide may come within the
+    # wide-metal spacing at the strap's length.
     spacing = read_spacing(arguments.tech_lef)
-    blocked = {layer: db.Region([lef_box(values, origin, dbu) for values in rects])
+    blocked = {layer: db.Region([lef_box(values, origin, dbu) for values in rects]).merged()
                for layer, rects in macro["obstructions"].items()}
+    wide_blocked = {}
+
+    def wide_obstruction(layer, width):
+        if (layer, width) not in wide_blocked:
+            wide_blocked[(layer, width)] = wide_part(blocked.get(layer, db.Region()),
+                                                     None if width is None else width / dbu)
+        return wide_blocked[(layer, width)]
     problems = []
     signal_shapes = 0
     for name, layers in sorted(macro["pins"].items()):
@@ -430,7 +482,7 @@ def main():
             if layer not in spacing:
                 problems.append("pin %s on %s: no spacing for the layer in the technology LEF" % (name, layer))
                 continue
-            margin = round(spacing[layer] / dbu)
+            margin = round(spacing[layer]["spacing"] / dbu)
             for values in rects:
                 box = lef_box(values, origin, dbu)
                 path, side = edge_path(box, outline, margin)
@@ -439,8 +491,26 @@ def main():
                 if not overlap.is_empty():
                     problems.append("pin %s on %s at %s: the path to the %s edge is obstructed at %s"
                                     % (name, layer, show(box, dbu), side, show(overlap.bbox(), dbu)))
+                    continue
+                run = max(path.width(), path.height()) * dbu
+                wide, width = wide_spacing(spacing[layer], run)
+                path, side = edge_path(box, outline, round(wide / dbu))
+                overlap = wide_obstruction(layer, width) & db.Region(path)
+                if not overlap.is_empty():
+                    problems.append("pin %s on %s at %s: wide obstruction within %.3f um of the path to the %s edge at %s"
+                                    % (name, layer, show(box, dbu), wide, side, show(overlap.bbox(), dbu)))
 
+    # A strap with a free routing layer above it, up to the parent's highest
+    # layer, is reached from there by vias inside it, so only the strap
+    # itself must be clear.
     supply = arguments.supply_layer
+    routing = [name for name, kind in stack if kind == "ROUTING"]
+    if arguments.top_layer not in routing or supply not in routing:
+        problems.append("%s or %s is not a routing layer of the technology LEF" % (arguments.top_layer, supply))
+        routing = [supply]
+    routing = routing[:routing.index(arguments.top_layer) + 1] if arguments.top_layer in routing else routing
+    position = routing.index(supply) if supply in routing else len(routing) - 1
+    reached_from_above = position + 1 < len(routing) and routing[position + 1] not in macro["obstructions"]
     uses = {}
     strap_count = 0
     for name, layers in sorted(macro["pins"].items()):
@@ -458,6 +528,18 @@ def main():
             if not overlap.is_empty():
                 problems.append("%s pin %s on %s at %s is obstructed at %s"
                                 % (use, name, supply, show(box, dbu), show(overlap.bbox(), dbu)))
+                continue
+            if supply not in spacing:
+                problems.append("supply layer %s has no spacing in the technology LEF" % supply)
+                continue
+            if reached_from_above:
+                continue
+            wide, width = wide_spacing(spacing[supply], max(box.width(), box.height()) * dbu)
+            margin = round(wide / dbu)
+            overlap = wide_obstruction(supply, width) & db.Region(box.enlarged(margin, margin))
+            if not overlap.is_empty():
+                problems.append("%s pin %s on %s at %s: wide obstruction within %.3f um at %s"
+                                % (use, name, supply, show(box, dbu), wide, show(overlap.bbox(), dbu)))
     for use in ("POWER", "GROUND"):
         if use not in uses:
             problems.append("no USE %s pin on %s" % (use, supply))

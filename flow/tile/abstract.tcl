@@ -25,13 +25,7 @@ open_stage $stage.odb
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
-set routed 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-        set routed 1
-        break
-    }
-}
+set routed [block_is_routed [ord::get_db_block]]
 if {$routed} {
     extract_for_timing views_$corner
     puts "views of $design from $stage: routed, extracted parasitics, clock tree $::clock_tree_built"
@@ -46,11 +40,11 @@ if {$routed} {
 write_timing_model -library_name ${design}_$corner -cell_name $design $build/${design}_$corner.lib
 
 # The abstract blocks M1 to M5 over the whole tile, pins and supply straps
-# included, so the top routes over it on M6 and M7 alone. The top reads
-# this LEF and not the copy with pin access, because with that copy the
-# router left 7,102 violations against the obstruction beside the pins.
+# included, so the top routes over it on M6 and M7 alone. The make rule
+# cuts its obstructions back around the pins and straps; the top's flow
+# and the hand-off read that cut copy, fpu_tile.lef.
 if {$corner eq "ss"} {
-    write_abstract_lef -bloat_occupied_layers $build/$design.lef
+    write_abstract_lef -bloat_occupied_layers $build/${design}_abstract.lef
 }
 
 set report [open $build/reports/views_$corner.rpt w]

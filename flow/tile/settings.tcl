@@ -111,19 +111,6 @@ set route_iterations   64
 set route_setup_margin 25
 
 # ----------------------------------------------------------------------------
-# Threshold ECO
-# ----------------------------------------------------------------------------
-# Sign-off asks for 19 ps of setup slack (2% of the period), and its own
-# extraction read the tile 1 to 2 ps better than the flow's.
-set eco_setup_target   25
-set eco_hold_floor     6
-set eco_vt_ladder      {R L SL}
-set eco_fast_limit     0.35
-set eco_path_count     200
-set eco_round_cells    20
-set eco_rounds         30
-
-# ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------
 set fill_cells {

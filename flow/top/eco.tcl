@@ -28,10 +28,11 @@ source_hook eco
 # ----------------------------------------------------------------------------
 # Threshold swaps
 # ----------------------------------------------------------------------------
+# The swaps keep every wire, so the parasitics extracted after the repair
+# still hold.
 extract_for_timing 9_eco
 threshold_eco 9_eco
 
-extract_for_timing 9_eco
 report_stage 9_eco
 report_clock_arrival 9_eco
 

@@ -131,6 +131,11 @@ set groute_adjustment  {M2 0.35 M3 0.30 M4 0.30 M5 0.20 M6 0.15 M7 0.15}
 set route_iterations   64
 set route_setup_margin 0
 
+# The router ends a call once its count of violations stops falling, with
+# the last few at crowded places in the bands; a further call goes on from
+# those wires.
+set route_calls        3
+
 # ----------------------------------------------------------------------------
 # Routed timing ECO
 # ----------------------------------------------------------------------------
@@ -141,15 +146,6 @@ set route_setup_margin 0
 set eco_setup_margin   5
 set eco_slew_margin    20
 set eco_cap_margin     20
-
-# Threshold swaps after the repair, up to the sign-off margin of 19 ps
-set eco_setup_target   25
-set eco_hold_floor     6
-set eco_vt_ladder      {R L SL}
-set eco_fast_limit     0.35
-set eco_path_count     200
-set eco_round_cells    20
-set eco_rounds         30
 
 # ----------------------------------------------------------------------------
 # Finish
