@@ -564,6 +564,21 @@ check-views-layout: handoff
 	$(call lef_gds,fpu_tile,$(VIEW_TILE_LEF),$(VIEW_TILE_GDS),M5); \
 	exit $$status
 
+# The top's LEF is placed in a parent with a 9.6 um margin, and every signal
+# pin and M9 supply strap is wired out to it. The check passes only on a
+# route with no open and no violation.
+PARENT_ROUTE := build/checks/parent_route
+
+.PHONY: check-parent-route
+check-parent-route: handoff
+	@mkdir -p $(PARENT_ROUTE); status=0; \
+	PARENT_LEF=$(VIEW_TOP_LEF) PARENT_OUT=$(PARENT_ROUTE) \
+	    $(call layout,scripts/parent_route.tcl,$(PARENT_ROUTE)/parent_route.log) || status=1; \
+	grep -q '^PARENT ROUTE PASS' $(PARENT_ROUTE)/parent_route.log || status=1; \
+	grep -E '^PARENT ROUTE (PASS|FAIL)' $(PARENT_ROUTE)/parent_route.log \
+	    || { tail -5 $(PARENT_ROUTE)/parent_route.log; echo "PARENT ROUTE FAIL the router gave no result"; }; \
+	exit $$status
+
 # Each level's Liberty is timed against its netlists and parasitics from
 # the flat timing, one session a corner, mode and context.
 port_session = PORT_DESIGN=$$level PORT_CONTEXT=$$context PORT_MODE=$$mode PORT_LIBS="$$libs" \
@@ -625,6 +640,34 @@ check-views-netlist: handoff
 	        grep -E '^ANNOTATION' $$log || { tail -3 $$log; status=1; }; \
 	    done; \
 	done; exit $$status
+
+# ----------------------------------------------------------------------------
+# Integration timing
+# ----------------------------------------------------------------------------
+# Clock arrivals, port reference and port slack of the integration notes
+# (measurement T1), from the top's final database and extraction, against
+# the hand-off SDC and the register that it names. Each corner is timed in
+# a session of its own, because pin arrivals taken with SS and FF loaded
+# together mix the corners.
+INTEGRATION := build/checks/integration
+
+# $(call integration_timing,CORNER,LIBRARY_CORNER)
+integration_timing = T1_CORNER=$(1) T1_LIBS="$($(2)_LIBS)" T1_TILE_LIB=$(TILE)/fpu_tile_$(1).lib \
+                     T1_DB=$(TOP_FINAL).odb T1_SPEF=$(TOP_FINAL).spef T1_SDC=$(TOP_VIEWS)/smelt_fpu.func.sdc \
+                     T1_MODEL_LIB=$(TOP_VIEWS)/smelt_fpu_$(1).lib T1_REPORT=$(INTEGRATION)/timing_$(1).tsv \
+                     $(call layout,scripts/integration_timing.tcl,$(INTEGRATION)/timing_$(1).log) \
+                     || { tail -3 $(INTEGRATION)/timing_$(1).log; status=1; }
+
+.PHONY: integration-timing
+integration-timing: scripts/integration_timing.tcl $(TOP_FINAL).odb $(TOP_VIEWS)/smelt_fpu_ss.lib $(TOP_VIEWS)/smelt_fpu_ff.lib \
+                    $(TOP_VIEWS)/smelt_fpu.func.sdc \
+                    $(TILE)/fpu_tile_ss.lib $(TILE)/fpu_tile_ff.lib
+	@mkdir -p $(INTEGRATION); status=0; \
+	$(call integration_timing,ss,SS); \
+	$(call integration_timing,ff,FF); \
+	[ $$status = 0 ] && { cat $(INTEGRATION)/timing_ss.tsv; tail -n +2 $(INTEGRATION)/timing_ff.tsv; } \
+	    | column -t -s "$$(printf '\t')"; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration
