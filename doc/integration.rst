@@ -64,21 +64,34 @@ touch inside the outline are the pins. The cut layers and the Pad layer above
 M9 are not obstructed.
 
 Each signal pin reaches the outline, and its layer is open from the pin
-shape to the edge and for one minimum spacing of that layer on either side,
-so a wire of the pin's width that lands on the pin from outside keeps that
-spacing from the obstruction. Each M9 supply strap is open over its own
-shape and one minimum spacing all round. No metal of the macro lies in these
-margins (run r18). The margins are given in the following table.
+shape to the edge and for a margin on either side. The kit's technology
+LEF takes an obstruction as metal of its drawn width (USEMINSPACING OBS
+OFF), and the obstruction beside a pin is wide, so the margin is the
+spacing that the kit asks between wide metal and a wire: 0.072 um on M4 to
+M7 (widths from 0.025 um on M4 and M5 and 0.033 um on M6 and M7). A wire of
+the pin's width that runs onto the pin from outside then keeps that spacing
+from the obstruction. Each M9 supply strap is open over its own shape and
+1.0 um all round, the spacing of the M9 table for a wide shape beside a
+run of 1.8 um or more, so the cluster's M9 may run onto the strap from
+either end. Metal of the macro that lies inside a margin, such as a wire one
+track from a pin, stays obstructed as drawn, so the abstract bares only the
+pin shapes. The margins are given in the following table.
 
 ====== ================================ ==========
 Layer  Pins                             Margin
 ====== ================================ ==========
-M4     core_clk, scan_en, scan_out      0.024 um
-M5     req_*, res_*                     0.024 um
-M6     core_rst_n, scan_in              0.032 um
-M7     req_*, res_*                     0.032 um
-M9     VDD, VSS straps                  0.040 um
+M4     core_clk, scan_en, scan_out      0.072 um
+M5     req_*, res_*                     0.072 um
+M6     core_rst_n, scan_in              0.072 um
+M7     req_*, res_*                     0.072 um
+M9     VDD, VSS straps                  1.000 um
 ====== ================================ ==========
+
+``make check-parent-route`` places the macro from this LEF in a parent
+outline 9.6 um larger on every side, runs a wire from the parent's edge to
+every signal pin on the pin's layer, carries each M9 strap out to parent M8
+straps, and routes with the kit's rules. It passes only with every net
+routed and no violation.
 
 The rules that the cluster must keep around the macro are given in the
 following table.
@@ -443,8 +456,9 @@ smelt_fpu.lef                abstract with pins, the M9 supply pins and obstruct
                              back around both
 smelt_fpu.v                  netlist of the top, scan inserted, without fill and taps
 fpu_tile.v                   netlist of the tile
-fpu_tile.lef                 abstract of the tile with its pins and M5 supply straps cut
-                             free as in smelt_fpu.lef, for reference only
+fpu_tile.lef                 abstract of the tile with its pins cut free as in
+                             smelt_fpu.lef and its M5 supply straps bared, the LEF that
+                             the top's own flow reads
 smelt_fpu_ss.lib             timing model at SS, 0.63 V, 100 C
 smelt_fpu_ff.lib             timing model at FF, 0.77 V, 0 C
 smelt_fpu_ss.spef            parasitics of the top for the SS model
