@@ -14,8 +14,10 @@ their cycle rules are those of the Smelt-FPU Interface, and the design is
 described in the Smelt-FPU Specification.
 
 This datasheet describes the build signed off on the layout of commit
-15421fb. Every figure names the run that made it, and the runs are listed in
-section 12. The figures will be refreshed from each new layout.
+15421fb, with the clock and port timing (measurement T1) and the LEF's pin
+access of the Release 1.2 build. Every figure names the run that made it,
+and the runs are listed in section 12. The figures will be refreshed from
+each new layout.
 
 2 Placement
 ===========
@@ -161,9 +163,11 @@ VSS     M9     31     1.600 um   10.80 um  3.24 + 10.8k             0.531 to 166
 
 VDD is a LEF pin with USE POWER and VSS one with USE GROUND, each with one
 PORT rectangle a strap, and M9 is open over every strap (section 2.2). The
-straps end 0.531 um inside the outline, and M9 stays obstructed between
-them and between their ends and the edge. The cluster's grid must therefore
-contact every strap along its length from the layer above through V9. The
+straps end 0.531 um inside the outline, and M9 is open for 1.0 um round each
+strap, out to the edge at both ends, and obstructed between the straps. The
+cluster's grid can therefore run M9 onto a strap from the outline, as the
+parent route test does, or contact it along its length from above through
+V9. The
 drop figures of section 6 assume ideal supply over the full length of all 31
 straps of each net.
 
@@ -185,11 +189,11 @@ measure of the budget reference (measurement T1).
 =============================================== ========================= ========================= ==========
 Figure                                          SS                        FF                        Source
 =============================================== ========================= ========================= ==========
-Liberty min_clock_tree_path, rise, 20 ps slew   325.2                     192.6                     views
-Liberty max_clock_tree_path, rise, 20 ps slew   376.3                     224.4                     views
-Top registers (7,098), min / mean / max         340.2 / 359.1 / 381.4     199.4 / 210.1 / 219.4     T1
-Port registers (5,122), min / mean / max        343.1 / 358.9 / 381.4     201.2 / 210.2 / 219.0     T1
-Tile internal registers (16 tiles), min / max   363.6 / 379.8             215.2 / 227.8             T1
+Liberty min_clock_tree_path, rise, 20 ps slew   319.5                     191.6                     T1
+Liberty max_clock_tree_path, rise, 20 ps slew   363.3                     220.8                     T1
+Top registers (7,098), min / mean / max         337.3 / 352.8 / 364.6     200.5 / 212.2 / 219.6     T1
+Port registers (5,122), min / mean / max        341.3 / 352.8 / 364.6     203.7 / 212.3 / 219.6     T1
+Tile internal registers (16 tiles), min / max   358.4 / 362.5             209.5 / 216.8             T1
 Mean port-register arrival, sign-off extraction 367.3                     216.2                     r07
 Port registers, largest distance from the mean  22.0                      11.6                      r07
 =============================================== ========================= ========================= ==========
@@ -204,11 +208,13 @@ extraction of the same layout.
 
 Every input and output delay of the macro's constraints is taken against the
 clock arrival at one register, the one nearest the mean arrival of the top's
-registers at every corner (macros and clock gates excluded). Of those 7,098
-registers 5,122 are port registers, and the two means differ by less than
-0.2 ps. For the layout of 15421fb that register is
-``g_core[1].u_port.payload[11]``, clocked 359.1 ps after the core_clk pin at
-SS and 210.0 ps at FF (measurement T1). Section 5 calls this arrival the reference.
+registers (macros and clock gates excluded). Of those 7,098 registers 5,122
+are port registers, and the two means differ by less than 0.2 ps. The
+hand-off SDC names the register that its SS session picked. For the
+Release 1.2 layout that is ``g_core[30].u_port.res_flags[4]``, clocked
+351.6 ps after the core_clk pin at SS, 1.2 ps before the mean, and 215.6 ps
+at FF, 3.4 ps after it (measurement T1). Section 5 calls this arrival the
+reference.
 
 5 Port Timing
 =============
@@ -225,11 +231,11 @@ in the following table with the slack that the macro keeps inside
 ==================== ================ =================== ==================== =============== ===============
 Ports                Delay, max       Cluster's share     Kept in the macro    Slack, SS setup Slack, FF hold
 ==================== ================ =================== ==================== =============== ===============
-req_*                input 430 ps     430 ps to the pin   522 ps to register   +81.0 ps        +9.4 ps
-req_accept, req_nack output 520 ps    520 ps from the pin 432 ps from register +132.0 ps       +47.2 ps
-res_*                output 380 ps    380 ps from the pin 572 ps from register +242.1 ps       +43.4 ps
-core_rst_n           input 430 ps     430 ps to the pin   522 ps to register   +273.0 ps       +21.0 ps
-scan_in              input 430 ps     430 ps to the pin   522 ps to register   +120.6 ps       +18.0 ps
+req_*                input 430 ps     430 ps to the pin   522 ps to register   +90.1 ps        +13.6 ps
+req_accept, req_nack output 520 ps    520 ps from the pin 432 ps from register +104.3 ps       +42.1 ps
+res_*                output 380 ps    380 ps from the pin 572 ps from register +220.1 ps       +39.8 ps
+core_rst_n           input 430 ps     430 ps to the pin   522 ps to register   +230.9 ps       +35.0 ps
+scan_in              input 430 ps     430 ps to the pin   522 ps to register   +62.0 ps        +19.9 ps
 scan_out             output 380 ps    none, held low      572 ps               no path         no path
 ==================== ================ =================== ==================== =============== ===============
 
@@ -260,11 +266,11 @@ rather than the budgets.
 Every port also has a minimum input or output delay of 0 against the
 reference, and hold is closed at FF with 8 ps of hold uncertainty. An input
 may therefore change as early as the reference arrival and no earlier. The
-request inputs keep only 9.4 ps of hold slack at FF (measurement T1). A
+request inputs keep only 13.6 ps of hold slack at FF (measurement T1). A
 core register clocked ahead of the reference by more than that slack plus its
 own clock-to-Q and wire delay breaks hold inside the macro, and the core must
 then add delay on its request wires. An output changes no earlier than the
-reference plus 8 ps and the output hold slack, at least 43.4 ps at FF. A core
+reference plus 8 ps and the output hold slack, at least 39.8 ps at FF. A core
 can clock its capturing register that much after the reference, plus its wire
 delay and less its hold time.
 
@@ -486,16 +492,16 @@ read. The hand-off SDC files name instead the register that the SS views'
 session picked, so they read in any timer without those procedures.
 
 The LEF is the router's abstract with its obstructions cut back around the
-pins and the M9 straps (section 2.2), so a tool that honours obstructions
-reaches every signal pin on its own layer and connects to the straps with no
-setting for it. The top's own flow and its sign-off read the tile's abstract
-without the cuts, because with the cut one the router left 7,102 violations
-next to the tiles' pins (run r18). The GDS files of both levels are written
+pins and the M9 straps by the kit's wide-metal spacing (section 2.2), so a
+tool that honours obstructions reaches every signal pin on its own layer and
+connects to the straps with no setting for it. ``make check-parent-route``
+shows it with a route (run r19). The tile's LEF is cut in the same way, and
+the top's own flow and its sign-off read that same file. The GDS files of both levels are written
 with zero dates in their header, so a rebuild of the same layout gives the
 same bytes and the manifest can match a rebuilt GDS to a sign-off run.
 
 ``make check-views`` holds the views against their sources before release
-(run records r10 and r18). Each LEF is compared with the GDS (outline, every
+(run records r10, r18 and r19). Each LEF is compared with the GDS (outline, every
 pin shape and the obstructed layers) and checked for the pin access of
 section 2.2, each Liberty model with the flat timing of its level's netlists
 and parasitics at every port, and the netlists with the DEF that sign-off
@@ -517,26 +523,29 @@ Run        What it is
 r07        the top's fourth whole sign-off run, SIGNOFF PASS (run record r07)
 r18        the hand-off LEFs with pin access and the LEF-GDS check on them
            (run record r18)
+r19        the LEF margins from the wide-metal spacing rule and the parent
+           route test (run record r19)
 tile run   the tile's whole sign-off run, SIGNOFF PASS
 flow       the top flow's own stage reports (floorplan, pins, power grid)
 views      the hand-off views of ``make handoff``
 scan       the project's scan trace of the final top and its scan shift
            simulation of all 32 chains
-T1         timing of the final database for this document, described below
+T1         ``make integration-timing`` on the Release 1.2 build, described below
 L1         measurement of the hand-off LEF for this document, described below
 ========== ======================================================================
 
-T1 and L1 were measured with throwaway commands, not with a committed script.
-For T1 the router was started as the Makefile starts a layout script, at four
-threads, with the Makefile's SS and FF libraries and the tile's SS and FF
-views in two corners. It read the final database ``10_final.odb``, the
-functional SDC with the clock tree taken as built, and the SPEF of the final
-stage. The arrival of each register is the midpoint of its early and late
+T1 is measured by ``scripts/integration_timing.tcl``, which ``make
+integration-timing`` runs once per corner, with that corner's libraries and
+tile view alone loaded, because pin arrivals taken with SS and FF loaded
+together mix the corners. It reads the final database ``10_final.odb``, the
+SPEF of the final stage, the hand-off functional SDC with the clock tree
+taken as built, and the hand-off timing model for the Liberty rows. The arrival of each register is the midpoint of its early and late
 clock arrival, port registers are those of the flow's clock report, and a
 tile's internal arrival adds the rising max_clock_tree_path of the tile's view
-at the slew of its clock pin. The reference register is the one that the SDC
-procedures chose in that session. Port slacks are the worst of ``report_checks``
-from or to each port group. For L1 the LEF was parsed in Python for the layer,
+at the slew of its clock pin. The reference register is the one that the
+hand-off SDC names. Port slacks are the worst of ``report_checks``
+from or to each port group. L1 was measured with throwaway commands, not
+with a committed script. For L1 the LEF was parsed in Python for the layer,
 size and centre of every pin, and for each orientation the number of M4 to M7
 pins off the kit's tracks was counted at every origin offset from 0 to 191 nm
 in x and y, keeping the best.
