@@ -551,7 +551,7 @@ VIEW_DERATES := early 0.95 late 1.05
 corner_libs_of = case $(1) in ss) libs="$(SS_LIBS)" ;; tt) libs="$(TT_LIBS)" ;; ff) libs="$(FF_LIBS)" ;; esac
 
 .PHONY: check-views check-views-layout check-views-timing check-views-netlist
-check-views: check-views-layout check-views-timing check-views-netlist
+check-views: check-views-layout check-parent-route check-views-timing check-views-netlist
 
 # $(call lef_gds,DESIGN,LEF,GDS,SUPPLY_LAYER)
 lef_gds = $(VIEW_PYTHON) scripts/check_lef_gds.py --design $(1) --lef $(2) --gds $(3) --supply-layer $(4) --top-layer M9 \
