@@ -2,10 +2,151 @@
 Smelt-FPU Release Notes
 ==========================
 
-1 Release 1.1
+1 Release 1.2
 =============
 
 1.1 Release
+-----------
+
+Release 1.2 of Smelt-FPU is the commit of the project's repository whose
+message names it. Its sign-off inputs are those of commit 157712b, on which
+the tile's and then the top's whole sign-off runs were made with
+``--record`` (run record r19). The commits after 157712b add the tool
+table, the run records, the recorded figures, pictures and documents. The
+RTL is the frozen RTL of commit 21124ba, and the testbench and its cases
+are those of Release 1.0.
+
+1.2 Changes since Release 1.1
+-----------------------------
+
+The changes are given in the following table with the reason for each.
+
+==========================================  ==========================================================  ======
+Change                                      Reason                                                      Record
+==========================================  ==========================================================  ======
+LEF margins from the spacing that the kit   the kit takes an obstruction as metal of its drawn width,   r19
+asks between wide metal and a wire (0.072   and the 1.1 margins of one minimum spacing left 4,996 M4
+um on M4 to M7, 1.0 um beside M9 straps),   spacing and 1,590 M5 short violations at the tiles' pins
+block metal inside a cut kept obstructed
+The tile's M5 straps cut to their own       they are reached from M6 through vias, and a margin opened  r19
+shape                                       a slot too narrow for any wire
+The top's flow and sign-off read the        a view that the block's own flow cannot use is no hand-off  r19
+handed-off tile LEF                         view
+The top's detailed route is called again    the first call stopped at 86 violations where nets           r19
+while violations remain (up to three)       outnumber tracks in the bands, and the second reached 0
+``make check-parent-route``                 the top's pin access was shown by a geometry check only     r19
+``make integration-timing``                 the integration notes' clock and port figures were           r19
+                                            measured by hand on an older layout
+One routed-net test, one extraction in the  findings of the code review of Release 1.1                  r19
+top's ECO, ECO settings in one place, each
+twin looked up once, swaps filed by the
+unit of their worst endpoint
+==========================================  ==========================================================  ======
+
+1.3 Hand-off Views
+------------------
+
+``make handoff`` writes the views of Release 1.1 (section 2.3) with new
+LEFs. ``smelt_fpu.lef`` leaves each signal pin open to the outline on its
+layer with 0.072 um on either side, and each M9 strap open for 1.0 um all
+round, out to the edge. ``fpu_tile.lef`` is cut in the same way, with its
+M5 straps bared to their own shape, and it is the LEF that the top's flow
+and sign-off read. The MANIFEST names each LEF as cut for pin access.
+``make check-views`` holds both LEFs to the new margins, and ``make
+check-parent-route`` routes a net to each of the top's 5,091 signal pins
+and carries out its 62 straps with no violation (Integration Notes,
+sections 2.2 and 11). The other views are rebuilt from the new top layout.
+The tile's layout, netlist and timing models are byte-identical to those
+of Release 1.1.
+
+1.4 Runs
+--------
+
+The runs of this release are given in the following table.
+
+=========================== ================================================================
+Run                         Result
+=========================== ================================================================
+fpu_tile, whole run         SIGNOFF PASS, 27 checks, setup +25.9 ps, hold +6.56 ps,
+                            4.70 mW, static drop 0.17% (r19)
+smelt_fpu, whole run        SIGNOFF PASS, 29 checks, levels and goals included, setup
+                            +33.2 ps, hold +6.81 ps, 125.8 mW, static drop 1.05%,
+                            33.6 GFLOP/s (r19)
+project checks              pass: floorplan, scan, four-state, report gate (three pending rows
+                            open), scan shift, flat timing (+25.2 ps, +6.5 ps), hand-off views
+                            and their checks with the parent route test, manifest (r19)
+``make ci``, clean clone    passed on commit 157712b in 2,131 s
+=========================== ================================================================
+
+The figures of both whole runs are in ``runs/signoff.csv``, and the README
+gives each target against its result. The top's workload power rose by
+1.0% against Release 1.1.
+
+1.5 Open Items
+--------------
+
+The rows of ``signoff/pending`` are given in the following table.
+
+======================================== =====================================================
+Row                                      Figure and reason
+======================================== =====================================================
+targets-smelt_fpu-placed_instances       253,657 placed instances against about 325,000. The
+                                         tiles came out smaller than estimated, TILES_PER_GROUP
+                                         is at its maximum, and nothing is added.
+flow-smelt_fpu-overflow                  the top's global route ends 11,605 tracks over the
+                                         adjusted capacity, over the 10,897 of Release 1.0
+                                         and the 7,330 of Release 1.1, and detailed routing
+                                         clears them in two calls. The count follows the
+                                         top's placement, which the tile's LEF moves (r13,
+                                         r19).
+flow-fpu_tile-overflow                   the tile's global route ends 6 tracks over the
+                                         adjusted capacity on M4, and detailed routing clears
+                                         them (r17).
+======================================== =====================================================
+
+The overflow is held to 10,897 tracks for this release and misses it.
+Two cut rules were tried with the top's route (r19, section 5), and the
+top's placement was not changed for it. The overflow is limited by the
+bands' horizontal capacity at the middle of each group (r13), and the
+placement draw that the tile's LEF sets moved it between 7,330 and 13,832
+tracks after repair.
+
+The mutant survivors are those of section 3.4.2. The following weaknesses
+were found by runs, probes or reasoning and are not mended in this release.
+
+- The top's placement, and with it the global route and the first
+  detailed-route call, moves with any change to the tile's LEF or timing
+  views. Global placement reads the tile's obstructions, which a placement
+  blockage over the tile does not hide, and why was not found (r19).
+- The top's detailed route needs a second call to close (r19).
+- The parent route test reaches each pin by a straight wire on its own
+  layer. Jogs, approaches from another layer and an integrator's own tools
+  were not tried (r19).
+- The tile's M5 straps are bared to their own shape and are reached from
+  M6. A parent that landed on them from the side on M5 would need a margin.
+- The minimum input delay of 50 ps on the tile's issue inputs holds for the
+  present top (r17).
+- The threshold ECO orders its swaps by trial on the routed database and
+  was not compared with another order or with resizing.
+- A request can be NACKed many times in a row while its core's newer
+  requests to the same tile are granted (r09).
+- The divider's tininess round-up is never taken (r16).
+- The timing models hold the 5% derates in their setup and hold
+  constraints but not in their delays, and the kit has one set of RC
+  rules, so the SS and FF parasitics are the same extraction.
+- The integration notes' figures other than the clock and port timing and
+  the LEF come from the layout of 15421fb (r07).
+- At 2 tiles a group, sixteen stall corners of queue_stall are not reached,
+  and no layout or sign-off ran at 2 or 3 tiles a group (r09).
+- The twin-tag case with two tiles sends the same op to both (r08).
+- The tile-level step of the tile 8 proof and the harness of the top 13
+  proof rest on reading the RTL (r08).
+
+
+2 Release 1.1
+=============
+
+2.1 Release
 -----------
 
 Release 1.1 of Smelt-FPU is the commit of the project's repository whose
@@ -16,7 +157,7 @@ records, the recorded figures, pictures and documents. The RTL is the frozen
 RTL of commit 21124ba, and the testbench and its cases are those of Release
 1.0.
 
-1.2 Changes since Release 1.0
+2.2 Changes since Release 1.0
 -----------------------------
 
 The changes are given in the following table with the reason for each.
@@ -49,10 +190,10 @@ hand-off
 with their own output folder
 ==========================================  ==========================================================  ======
 
-1.3 Hand-off Views
+2.3 Hand-off Views
 ------------------
 
-``make handoff`` writes the views of Release 1.0 (section 2.2), with the
+``make handoff`` writes the views of Release 1.0 (section 3.2), with the
 following differences. ``smelt_fpu.lef`` and ``fpu_tile.lef`` leave every
 signal pin open to the outline on its layer and give the supply straps
 (M9 at the top, M5 at the tile) as POWER and GROUND pins that no
@@ -62,7 +203,7 @@ GDS dates and each LEF's pin access, and names the sign-off run of each
 level whose recorded inputs match the files. ``make check-views`` checks
 the pin access as well (Integration Notes, section 11).
 
-1.4 Runs
+2.4 Runs
 --------
 
 The runs of this release are given in the following table.
@@ -89,7 +230,7 @@ checkout                    PASS (28 checks), smelt_fpu SIGNOFF PASS (30 checks)
 The figures of both whole runs are in ``runs/signoff.csv``, and the README
 gives each target against its result.
 
-1.5 Open Items
+2.5 Open Items
 --------------
 
 The rows of ``signoff/pending`` are given in the following table.
@@ -110,7 +251,7 @@ flow-fpu_tile-overflow                   the tile's global route ends 6 tracks o
                                          close (r17).
 ======================================== =====================================================
 
-The mutant survivors are those of section 2.4.2. The following weaknesses
+The mutant survivors are those of section 3.4.2. The following weaknesses
 were found by runs, probes or reasoning and are not mended in this release.
 
 - The top's placement and global route move with the tile's timing views.
@@ -138,10 +279,10 @@ were found by runs, probes or reasoning and are not mended in this release.
 - The tile-level step of the tile 8 proof and the harness of the top 13
   proof rest on reading the RTL (r08).
 
-2 Release 1.0
+3 Release 1.0
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.0 of Smelt-FPU is the commit of the project's repository whose
@@ -149,11 +290,11 @@ message names it. It holds the frozen RTL of commit 21124ba at TILES_PER_GROUP o
 layout that the tile's whole sign-off run passed, and the top layout of the
 committed flow, which the top's whole sign-off run passed. Both runs were
 made at commit 6fd6cea, whose recorded sign-off inputs the release commit
-holds unchanged, and are described in section 2.3 and run record r14. The layout is the one
+holds unchanged, and are described in section 3.3 and run record r14. The layout is the one
 first built at commit 15421fb, which the committed flow rebuilds exactly at
 four threads.
 
-2.2 Hand-off Views
+3.2 Hand-off Views
 ------------------
 
 ``make handoff`` writes the views of the following table into
@@ -178,7 +319,7 @@ MANIFEST                     size and sha256 of each file, the commit, and the s
 ``make check-views`` holds the views against the GDS, flat timing and the
 signed-off netlists (run record r10).
 
-2.3 Sign-off
+3.3 Sign-off
 ------------
 
 The runs that signed this commit off are given in the following table.
@@ -196,10 +337,10 @@ CI on a clean clone         ``make ci`` passed on commit bf4d640 in 2,784 s
 The figures of both runs are in ``runs/signoff.csv`` (written with
 ``--record``), and the README gives each target against its result.
 
-2.4 Open Items
+3.4 Open Items
 --------------
 
-2.4.1 Pending
+3.4.1 Pending
 ~~~~~~~~~~~~~
 
 The rows of ``signoff/pending`` are given in the following table.
@@ -209,14 +350,14 @@ Row                                      Figure and reason
 ======================================== =====================================================
 targets-smelt_fpu-placed_instances       264,190 placed instances against about 325,000. The
                                          tiles came out smaller than estimated, TILES_PER_GROUP
-                                         is at its maximum, and nothing is added (section 2.4.3).
+                                         is at its maximum, and nothing is added (section 3.4.3).
 flow-smelt_fpu-overflow                  the top's global route ends 10,897 tracks over the
                                          adjusted capacity in 5,184 gcells, and detailed
                                          routing clears them. Nine attempts, the best at 3,732
                                          tracks, are recorded in r13.
 ======================================== =====================================================
 
-2.4.2 Mutant Survivors
+3.4.2 Mutant Survivors
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off's mutant check lists three survivors, since it does not read the
@@ -240,7 +381,7 @@ the falling edge           (equivalence gave no answer). That the tile reads the
                            while done is high rests on reading the RTL.
 ========================== ===================================================================
 
-2.4.3 Size
+3.4.3 Size
 ~~~~~~~~~~
 
 The design has 264,190 placed instances against the specification's
@@ -248,7 +389,7 @@ estimate of about 325,000 (Smelt-FPU Specification, section 9.3). Each tile
 has about 11,500 against 18,000 and TILES_PER_GROUP is at its maximum.
 Nothing is added to reach the count.
 
-2.4.4 Weaknesses
+3.4.4 Weaknesses
 ~~~~~~~~~~~~~~~~
 
 The following weaknesses were found by runs, probes or reasoning and are
@@ -297,4 +438,4 @@ not mended in this release.
   release. CI's clean clone rebuilt both levels' DEF and netlists byte for
   byte (r14).
 - The top's global route still needs detailed routing to clear its
-  overflow (section 2.4.1 and r13).
+  overflow (section 3.4.1 and r13).

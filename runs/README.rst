@@ -45,4 +45,9 @@ r17    smelt_fpu   final, sign-off 908f483    +38.2        0         +6.59    7,
 r17    smelt_fpu   route, zero-overflow tile  stopped      n/a       n/a      17,075    973       n/a    n/a
 r18    both        hand-off pin access        n/a          n/a       n/a      n/a       n/a       n/a    n/a
 r18    smelt_fpu   detailed route, cut LEF    stopped      n/a       n/a      9,970     7,102     n/a    n/a
+r19    smelt_fpu   route, 1.1 cut tile LEF    stopped      n/a       n/a      13,812    7,131     n/a    n/a
+r19    smelt_fpu   route, cut A (M5 margin)   stopped      n/a       n/a      13,832    216       n/a    n/a
+r19    both        parent route, hand-off     n/a          n/a       n/a      n/a       0         n/a    n/a
+r19    fpu_tile    final, sign-off 157712b    +25.9        0         +6.56    6         0         10350  1,366.2
+r19    smelt_fpu   final, sign-off 157712b    +33.2        0         +6.81    11,605    0         69144  8,735.0
 =====  ==========  =========================  ===========  ========  =======  ========  ========  =====  ===========

@@ -154,6 +154,12 @@ goes on from its own wires in a further call, and the second call reached 0.
 ``flow/top/route.tcl`` now calls it again while violations remain, up to
 three calls (``route_calls``), and reads the count from its report.
 
+The congestion picture of the release build is
+``images/r19_congestion_157712b.png`` (``scripts/congestion_map.py``). Its
+overflow lies where that of r17 lay, at the M7 strap columns of the bands
+and in channels 2 and 6 where they enter the bands, more of it in the west
+group's south band.
+
 The final global-route overflow, 11,605 tracks, is over the 10,897 tracks
 of Release 1.0. Two cut rules were tried (A and B), and no change to the
 top's placement was made for it, because section 5 of r13 found the bands'
@@ -193,7 +199,46 @@ u_fma 14 and u_queue 24, with no "(top)" row.
 7 Sign-off
 ----------
 
-Filled in with the release runs.
+Both whole sign-off runs were made on commit 157712b with ``--record``,
+the tile's first and then the top's, at four threads. Each ended in
+SIGNOFF PASS. The main figures are set against Release 1.1 in the
+following table.
+
+==============================  ==================  ==================
+Figure                          Release 1.1         Release 1.2
+==============================  ==================  ==================
+fpu_tile checks                 27 passed           27 passed
+fpu_tile setup at SS            +25.9 ps            +25.9 ps
+fpu_tile hold at FF             +6.56 ps            +6.56 ps
+fpu_tile power (TT workload)    4.70 mW             4.70 mW
+fpu_tile static drop            0.17%               0.17%
+smelt_fpu checks                29 passed           29 passed
+smelt_fpu setup at SS           +38.2 ps            +33.2 ps
+smelt_fpu hold at FF            +6.59 ps            +6.81 ps
+smelt_fpu hold at SS            +21.0 ps            +20.5 ps
+smelt_fpu port skew at SS       13.0 ps             14.2 ps
+smelt_fpu power (TT workload)   124.6 mW            125.8 mW
+smelt_fpu static drop (VDD)     1.05%               1.05%
+smelt_fpu throughput            33.6 GFLOP/s        33.6 GFLOP/s
+smelt_fpu mutants               28 of 30, 20 of 20  28 of 30, 20 of 20
+Flat timing, setup at SS        +25.4 ps            +25.2 ps
+Flat timing, hold at FF         +6.5 ps             +6.5 ps
+==============================  ==================  ==================
+
+The tile's layout is that of Release 1.1, so its figures repeat. The top's
+power rose by 1.0%, within the 5% that would need a reason. Its worst setup
+path runs from core 14's port register to tile 4's arbiter pointer.
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1432 s
+   PASS  routing      6 of 6 items passed, 1532 s
+   PASS  drc          3 of 3 items passed, 2897 s
+   figures: ... power_mw=125.82 period_ns=0.952 setup_slack_ns=0.033217 hold_slack_ns=0.006808 ... gflops=33.613
+   SIGNOFF PASS smelt_fpu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``make ci`` on a clean clone of 157712b passed in 2,131 s, and its routed
+DEF and GDS of both levels were byte-identical to those of the runs above.
 
 8 Not Checked
 -------------
