@@ -75,7 +75,13 @@ smelt_fpu, whole run        SIGNOFF PASS, 29 checks, levels and goals included, 
 project checks              pass: floorplan, scan, four-state, report gate (three pending rows
                             open), scan shift, flat timing (+25.2 ps, +6.5 ps), hand-off views
                             and their checks with the parent route test, manifest (r19)
-``make ci``, clean clone    passed on commit 157712b in 2,131 s
+``make signoff``, clean     exit 0 in 5,584 s on the release commit 157f3ef: fpu_tile SIGNOFF
+checkout                    PASS (28 checks), smelt_fpu SIGNOFF PASS (30 checks), each with its
+                            record check, and every project check passing, the parent route
+                            test included. Its routed DEF and GDS of the top were byte-identical
+                            to those of the recorded runs
+``make ci``, clean clone    passed on commit 157712b in 2,131 s and on the release commit
+                            157f3ef in 2,347 s
 =========================== ================================================================
 
 The figures of both whole runs are in ``runs/signoff.csv``, and the README

@@ -239,6 +239,11 @@ path runs from core 14's port register to tile 4's arbiter pointer.
 
 ``make ci`` on a clean clone of 157712b passed in 2,131 s, and its routed
 DEF and GDS of both levels were byte-identical to those of the runs above.
+On the release commit 157f3ef, ``make ci`` on a clean clone passed in
+2,347 s, and ``make signoff`` from a clean checkout ended with exit status 0
+in 5,584 s: fpu_tile SIGNOFF PASS with 28 checks and smelt_fpu SIGNOFF PASS
+with 30, each with its record check, and every project check passing. Its
+top DEF and GDS were byte-identical to those of the recorded runs.
 
 8 Not Checked
 -------------

@@ -23,9 +23,11 @@ SIGNOFF PASS on commit `157712b` with `--record` (run record r19, figures in
 `runs/signoff.csv`), and the project's own checks pass on the same build.
 Every figure below comes from that commit and its build. Later commits add
 the tool table, the run records, the recorded figures, the pictures and the
-documents, none of them an input of the sign-off runs. `make ci` on a clean
-clone of `157712b` passed in 2,131 s. The clean-checkout `make signoff` and
-`make ci` of the release commit are given in `doc/release.rst`, section 1.4.
+documents, none of them an input of the sign-off runs. `make signoff` from a
+clean checkout of the release commit `157f3ef` ended with exit status 0 in
+5,584 s: both levels in SIGNOFF PASS with their record checks (every figure
+equal to the recorded one), and every project check passing. `make ci`
+passed on a clean clone of `157712b` in 2,131 s and of `157f3ef` in 2,347 s.
 
 Release 1.2 makes the hand-off abstracts usable by a router. Their
 obstructions are cut back around each pin by the spacing that the kit asks
@@ -145,7 +147,7 @@ The test command, which CI runs on a clean clone, is:
 
     make ci
 
-On a clean clone of commit `157712b` it passed in 2,131 s (36 minutes). It runs the
+On a clean clone of the release commit `157f3ef` it passed in 2,347 s (39 minutes). It runs the
 sign-off command on the sources (lock, design, bench, coverage and mutants),
 the testbench at TILES_PER_GROUP of 2 and 3 (`make bench-sizes`), the flow of
 both levels at full size to routed GDS, the equivalence check of the last
