@@ -89,15 +89,11 @@ def read_rules(tech_lef):
     return {layer: rule for layer, rule in rules.items() if rule.routing and rule.spacing is not None}
 
 
-def routing_layer_above(tech_lef, rules, top_layer):
+def routing_layer_above(rules, top_layer):
     """The next routing layer up from each routing layer, None for the
-    highest that a parent routes on."""
-    order = []
-    with open(tech_lef) as source:
-        for line in source:
-            words = line.split()
-            if line.startswith("LAYER ") and len(words) >= 2 and words[1] in rules and words[1] not in order:
-                order.append(words[1])
+    highest that a parent routes on. The rules hold the layers in the
+    technology LEF's order."""
+    order = list(rules)
     if top_layer not in order:
         raise LefError("%s is not a routing layer of the technology LEF" % top_layer)
     order = order[:order.index(top_layer) + 1]
@@ -238,7 +234,7 @@ def main():
     # obstruction, and a global router counts such slots over the whole
     # block as capacity. A strap on the highest routing layer in use is
     # reached along its own layer, so its cut keeps the margin.
-    above = routing_layer_above(arguments.tech_lef, rules, arguments.top_layer)
+    above = routing_layer_above(rules, arguments.top_layer)
     cuts = {}
     margins = {}
     counts = {"signal": 0, "supply": 0}
@@ -285,13 +281,18 @@ def main():
         if layer not in drawn:
             raise LefError("no GDS layer for %s in the layer map" % layer)
         index = layout.find_layer(*drawn[layer])
-        pin_shapes = db.Region([box for shapes in pins.values() for pin_layer, box in shapes if pin_layer == layer])
         if index is None:
             kept[layer] = db.Region()
             continue
-        shapes = db.Region(layout.top_cell().begin_shapes_rec(index))
+
+        # Only the shapes that touch a cut are read, not the whole layer
+        # of every tile.
+        shapes = layout.top_cell().begin_shapes_rec(index)
+        shapes.region = region.transformed(db.ICplxTrans(1.0 / scale))
+        shapes = db.Region(shapes)
         if abs(scale - 1.0) > 1e-9:
             shapes = shapes.transformed(db.ICplxTrans(scale))
+        pin_shapes = db.Region([box for pin_boxes in pins.values() for pin_layer, box in pin_boxes if pin_layer == layer])
         kept[layer] = ((shapes & region) - pin_shapes).merged()
         region -= kept[layer]
         cuts[layer] = region

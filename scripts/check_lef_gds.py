@@ -505,12 +505,11 @@ def main():
     # itself must be clear.
     supply = arguments.supply_layer
     routing = [name for name, kind in stack if kind == "ROUTING"]
+    reached_from_above = False
     if arguments.top_layer not in routing or supply not in routing:
         problems.append("%s or %s is not a routing layer of the technology LEF" % (arguments.top_layer, supply))
-        routing = [supply]
-    routing = routing[:routing.index(arguments.top_layer) + 1] if arguments.top_layer in routing else routing
-    position = routing.index(supply) if supply in routing else len(routing) - 1
-    reached_from_above = position + 1 < len(routing) and routing[position + 1] not in macro["obstructions"]
+    elif routing.index(supply) < routing.index(arguments.top_layer):
+        reached_from_above = routing[routing.index(supply) + 1] not in macro["obstructions"]
     uses = {}
     strap_count = 0
     for name, layers in sorted(macro["pins"].items()):
