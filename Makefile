@@ -402,6 +402,28 @@ cell-kinds: scripts/cell_kinds.tcl $(KINDS_TILE_DB) $(KINDS_TOP_DB)
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Top-level power by unit
+# ----------------------------------------------------------------------------
+# The sign-off power run of the top, its own cells split by unit and kind.
+# The inputs are no prerequisites, so that the split never starts a flow
+# stage or the sign-off run, and a missing input fails the split instead.
+SPLIT          := $(or $(CHECKS),build/checks)
+SPLIT_POWER    ?= build/signoff/smelt_fpu/power/instances.tsv
+SPLIT_LOG      ?= $(dir $(SPLIT_POWER))power.log
+SPLIT_NETLIST  ?= $(PATHS_TOP_DIR)/10_final.v
+SPLIT_DEF      ?= $(PATHS_TOP_DIR)/10_final.def
+SPLIT_TILE_LEF ?= $(TILE)/fpu_tile.lef
+
+.PHONY: power-split
+power-split: scripts/power_split.py
+	@mkdir -p $(SPLIT)
+	@python3 scripts/power_split.py --design smelt_fpu --power $(SPLIT_POWER) --power-log $(SPLIT_LOG) \
+	    --netlist $(SPLIT_NETLIST) --def $(SPLIT_DEF) $(addprefix --lef ,$(SC_LEFS)) --tile-lef $(SPLIT_TILE_LEF) \
+	    --report $(SPLIT)/power_split_smelt_fpu.txt > $(SPLIT)/power_split_smelt_fpu.log 2>&1; \
+	grep -E '^SPLIT' $(SPLIT)/power_split_smelt_fpu.log || { tail -3 $(SPLIT)/power_split_smelt_fpu.log; echo "SPLIT smelt_fpu no verdict"; }; \
+	grep -q '^SPLIT smelt_fpu PASS' $(SPLIT)/power_split_smelt_fpu.log
+
+# ----------------------------------------------------------------------------
 # Proof of the divider's gate clocked on the other edge
 # ----------------------------------------------------------------------------
 # Equivalence gave no answer on tile mutant 8, whose divider registers load
