@@ -48,7 +48,9 @@ document does not repeat.
 
 A request enters at its core's pins on the north edge (cores 0 to 15) or the
 south edge (cores 16 to 31) and is registered beside the pins in the port
-request register. The group's four tile arbiters sit in the band, each above
+request register. An idle port loads a zero payload, so the payload buses
+that run from the register to the group's tiles change only with requests.
+The group's four tile arbiters sit in the band, each above
 its own tile's channel, and each takes the valid bit and target of the eight
 port registers of its group. The grant selects that tile's crossbar mux, which
 is split into two 4:1 halves, one over each half of the group, and a 2:1 above

@@ -60,13 +60,15 @@ module port_slice #(
     assign divide_opcode = ((req_opcode == OP_FDIV) || (req_opcode == OP_FSQRT)) && (req_rm <= RM_RMM);
 
     // Request register, edge 1
+    // An idle port loads a zero payload, so that the crossbar's long payload
+    // buses stay still while a core drives noise on its idle request port.
     always @(posedge core_clk) begin
         valid        <= req_valid;
         divide_class <= divide_opcode;
         config_fence <= req_valid & config_opcode & (req_opcode == OP_CFG_FENCE);
         config_read  <= req_valid & config_opcode & (req_opcode == OP_CFG_READ);
         tile_request <= {4{req_valid & ~config_opcode}} & tile_decode;
-        payload      <= {req_opcode, req_rm, req_operand_a, req_operand_b, req_operand_c, req_tag};
+        payload      <= {109{req_valid}} & {req_opcode, req_rm, req_operand_a, req_operand_b, req_operand_c, req_tag};
     end
 
     // Decision register, edge 2
