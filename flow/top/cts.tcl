@@ -14,6 +14,7 @@ set_routing_layers -signal $routing_layers -clock $clock_layers
 # The trunk runs on the upper layers, so its wires are estimated with the
 # M5 values rather than the platform's, which are close to M2.
 set_wire_rc -clock -layer $cts_wire_layer
+set_wire_rc -signal -resistance $signal_resistance -capacitance $signal_capacitance
 
 # Every tile's clock pin is a sink with the insertion delay of its timing
 # view, so the tree clocks the tiles early by that much and the top's

@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] clock_report.tcl]
 set ::clock_tree_built 1
 open_stage 7_cts.odb
 set_wire_rc -clock -layer $cts_wire_layer
+set_wire_rc -signal -resistance $signal_resistance -capacitance $signal_capacitance
 
 # ----------------------------------------------------------------------------
 # Global route

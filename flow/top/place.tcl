@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] load.tcl]
 open_stage 5_scan.odb
 
 set_routing_layers -signal $routing_layers -clock $clock_layers
+set_wire_rc -signal -resistance $signal_resistance -capacitance $signal_capacitance
 
 # ----------------------------------------------------------------------------
 # Port buffers
@@ -145,8 +146,12 @@ puts "place: $blockages keep-outs under M7 straps"
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
+# Placement weights nets by timing but keeps its own repair out of the
+# netlist. That repair took about 21,000 buffers into the bands and
+# channels, and the slew, load and setup repairs below buffer the nets
+# that need it on the estimate above.
 set_opt_config -area_per_period $area_per_period
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 
 # ----------------------------------------------------------------------------
 # Scan chains

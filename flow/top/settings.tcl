@@ -82,6 +82,13 @@ set scan_out_gate      AND2x2_ASAP7_75t_R
 # ----------------------------------------------------------------------------
 set place_density      0.60
 
+# Estimated signal wire in kohm and fF per um. The platform's value is an
+# M2-M3 wire, while the top's routed nets over 60 um lie two thirds on M6
+# and M7, whose mix gives about 0.018 and 0.167. The stock value priced the
+# long buses 1.8 times too resistive and bought buffers for it.
+set signal_resistance  0.018
+set signal_capacitance 0.165
+
 set strap_keepout      0.108
 # Scan flops keep a free site on each side, so that their five pins can be
 # reached in the crowded port strips.
@@ -129,7 +136,11 @@ set port_window        30
 # M6 and M7.
 set groute_adjustment  {M2 0.35 M3 0.30 M4 0.30 M5 0.20 M6 0.15 M7 0.15}
 set route_iterations   64
-set route_setup_margin 0
+# Setup slack in ps that the repair on routed wires keeps while it mends
+# slews and loads. At 0, it spent the routed slack of about 33 ps on the
+# router's slew and length rules, which are stricter than the library's,
+# and ended near 0 ps.
+set route_setup_margin 25
 
 # The router ends a call once its count of violations stops falling, with
 # the last few at crowded places in the bands; a further call goes on from
@@ -142,8 +153,9 @@ set route_calls        3
 # Setup slack in ps that the ECO aims to leave, for the sign-off timer's own
 # extraction, and the margins in percent of the slew and load limits for
 # its repair of long routed nets, which the sign-off timer found over the
-# slew limit.
-set eco_setup_margin   5
+# slew limit. The setup margin stays as high as the routed repair's, so
+# that the ECO does not spend the slack on the margins of the limits.
+set eco_setup_margin   25
 set eco_slew_margin    20
 set eco_cap_margin     20
 
