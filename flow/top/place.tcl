@@ -161,10 +161,22 @@ source [file join [file dirname [info script]] stitch.tcl]
 # ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
-# Scan enable is held by case analysis, so port buffering skips it. Its
-# net reaches every tile and gets its buffer tree here.
+# Scan enable is held by case analysis, so port buffering and every later
+# repair skip it. Its net reaches every tile and gets its buffer tree here,
+# alone and on the platform's wire, because its routed slews are never
+# checked again in the flow. Priced at the long nets' wire, the tree left
+# 60 scan-enable pins up to 375 ps at sign-off, over the 320 ps limit.
+set scan_enable_net [get_nets -of_objects [get_ports scan_en]]
+set other_nets [get_nets -filter "name != [get_full_name $scan_enable_net]" *]
+set_dont_touch $other_nets
+set_wire_rc -signal -resistance $scan_enable_resistance -capacitance $scan_enable_capacitance
 estimate_parasitics -placement
 repair_design -case_ports
+unset_dont_touch $other_nets
+set_wire_rc -signal -resistance $signal_resistance -capacitance $signal_capacitance
+
+estimate_parasitics -placement
+repair_design
 detailed_placement
 
 # Reset gates stay as written, so that reset paths remain provable against

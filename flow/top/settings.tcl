@@ -89,6 +89,10 @@ set place_density      0.60
 set signal_resistance  0.018
 set signal_capacitance 0.165
 
+# The scan enable tree is priced at the platform's value, an M2-M3 wire.
+set scan_enable_resistance   0.0323
+set scan_enable_capacitance  0.173
+
 set strap_keepout      0.108
 # Scan flops keep a free site on each side, so that their five pins can be
 # reached in the crowded port strips.
