@@ -13,11 +13,15 @@ is built with TILES_PER_GROUP at 4, which gives 16 FMAs a cycle. The ports and
 their cycle rules are those of the Smelt-FPU Interface, and the design is
 described in the Smelt-FPU Specification.
 
-This datasheet describes the build signed off on the layout of commit
-15421fb, with the clock and port timing (measurement T1) and the LEF's pin
-access of the Release 1.2 build. Every figure names the run that made it,
-and the runs are listed in section 12. The figures will be refreshed from
-each new layout.
+This datasheet describes the Release 1.3 build, commit f26e62c. Its clock
+and port timing (measurement T1), scan chains, workload power and static
+drop were measured on that build, and its sign-off figures come from the
+top's whole sign-off run on it (r20 top run). That run ended in SIGNOFF
+PASS, as did the tile's run on the same commit. The outline, pins and
+supply straps of sections 2 and 3 were not measured again and are those of
+the layout of commit 15421fb, with the LEF's pin access of the Release 1.2
+build. Every figure names the run that made it, and the runs are listed in
+section 12. The figures will be refreshed from each new layout.
 
 2 Placement
 ===========
@@ -40,7 +44,7 @@ the M5, M7 and M9 pins across their layers' direction and are not allowed.
 Mirroring changes no timing, since the wires are the same.
 
 The orientations and what each does to the core order are given in the
-following table (measurement L1).
+following table (measurement L1, layout of 15421fb).
 
 =========== ======== ==================== ==================== ========= ==================================
 Orientation Allowed  North edge, W to E   South edge, W to E   Service   Signal pins off track
@@ -128,8 +132,8 @@ req_tile, req_tag, req_accept, req_nack, res_valid, res_data, res_flags and
 res_tag, each from bit 0. No core's bus crosses another's. Neighbouring
 pins lie 0.125 um apart on alternate layers.
 
-The pin groups are given in the following table (measurement L1, on the
-hand-off LEF).
+The pin groups are given in the following table (measurement L1 on the
+hand-off LEF, layout of 15421fb).
 
 ================================ ====== ======= ============== ===================== =====================================
 Pins                             Edge   Layer   Count          Size (um)             Spacing on one layer, or place
@@ -152,7 +156,7 @@ long and reach the outline.
 ---------------
 
 VDD and VSS are the macro's M9 straps, given in the following table (flow
-report 4_pdn and measurement L1).
+report 4_pdn and measurement L1, layout of 15421fb).
 
 ======= ====== ====== ========== ========= ======================== ====================
 Net     Layer  Count  Width      Pitch     x of centres in R0 (um)  y (um)
@@ -186,22 +190,23 @@ The clock arrivals from the core_clk pin are given in the following table, in
 ps. Register arrivals are midway between the early and late arrival, the
 measure of the budget reference (measurement T1).
 
-=============================================== ========================= ========================= ==========
+=============================================== ========================= ========================= ===========
 Figure                                          SS                        FF                        Source
-=============================================== ========================= ========================= ==========
-Liberty min_clock_tree_path, rise, 20 ps slew   319.5                     191.6                     T1
-Liberty max_clock_tree_path, rise, 20 ps slew   363.3                     220.8                     T1
-Top registers (7,098), min / mean / max         337.3 / 352.8 / 364.6     200.5 / 212.2 / 219.6     T1
-Port registers (5,122), min / mean / max        341.3 / 352.8 / 364.6     203.7 / 212.3 / 219.6     T1
-Tile internal registers (16 tiles), min / max   358.4 / 362.5             209.5 / 216.8             T1
-Mean port-register arrival, sign-off extraction 367.3                     216.2                     r07
-Port registers, largest distance from the mean  22.0                      11.6                      r07
-=============================================== ========================= ========================= ==========
+=============================================== ========================= ========================= ===========
+Liberty min_clock_tree_path, rise, 20 ps slew   298.9                     179.5                     T1
+Liberty max_clock_tree_path, rise, 20 ps slew   345.4                     217.8                     T1
+Top registers (7,098), min / mean / max         330.9 / 348.9 / 359.4     197.2 / 211.3 / 221.8     T1
+Port registers (5,122), min / mean / max        339.0 / 349.2 / 359.4     202.3 / 211.5 / 221.8     T1
+Tile internal registers (16 tiles), min / max   342.9 / 351.4             201.8 / 210.2             T1
+Mean port-register arrival, sign-off extraction 354.9                     216.7                     r20 top run
+Port registers, largest distance from the mean  16.2                      11.1                      r20 top run
+=============================================== ========================= ========================= ===========
 
-The Liberty tables run over input slews of 0 to 319 ps and are the figures to
-use in the cluster's tree. The sign-off command extracts its own parasitics
-and finds the mean 8.3 ps later at SS and 6.1 ps later at FF than the flow's
-extraction of the same layout.
+The Liberty tables of the Release 1.3 models run over input slews of 0 to
+316.7 ps at SS and 0 to 316.3 ps at FF, and are the figures to use in the
+cluster's tree. The sign-off command extracts its own parasitics and finds
+the mean 5.7 ps later at SS and 5.2 ps later at FF than the flow's
+extraction of the same layout (r20 top run against T1).
 
 4.2 Reference of the Port Budgets
 ---------------------------------
@@ -209,11 +214,11 @@ extraction of the same layout.
 Every input and output delay of the macro's constraints is taken against the
 clock arrival at one register, the one nearest the mean arrival of the top's
 registers (macros and clock gates excluded). Of those 7,098 registers 5,122
-are port registers, and the two means differ by less than 0.2 ps. The
-hand-off SDC names the register that its SS session picked. For the
-Release 1.2 layout that is ``g_core[30].u_port.res_flags[4]``, clocked
-351.6 ps after the core_clk pin at SS, 1.2 ps before the mean, and 215.6 ps
-at FF, 3.4 ps after it (measurement T1). Section 5 calls this arrival the
+are port registers, and the two means differ by 0.3 ps at SS and 0.2 ps at
+FF. The hand-off SDC names the register that its SS session picked. For the
+Release 1.3 layout that is ``g_core[20].u_port.payload[28]``, clocked
+352.8 ps after the core_clk pin at SS, 3.9 ps after the mean, and 214.6 ps
+at FF, 3.3 ps after it (measurement T1). Section 5 calls this arrival the
 reference.
 
 5 Port Timing
@@ -231,17 +236,17 @@ in the following table with the slack that the macro keeps inside
 ==================== ================ =================== ==================== =============== ===============
 Ports                Delay, max       Cluster's share     Kept in the macro    Slack, SS setup Slack, FF hold
 ==================== ================ =================== ==================== =============== ===============
-req_*                input 430 ps     430 ps to the pin   522 ps to register   +90.1 ps        +13.6 ps
-req_accept, req_nack output 520 ps    520 ps from the pin 432 ps from register +104.3 ps       +42.1 ps
-res_*                output 380 ps    380 ps from the pin 572 ps from register +220.1 ps       +39.8 ps
-core_rst_n           input 430 ps     430 ps to the pin   522 ps to register   +230.9 ps       +35.0 ps
-scan_in              input 430 ps     430 ps to the pin   522 ps to register   +62.0 ps        +19.9 ps
+req_*                input 430 ps     430 ps to the pin   522 ps to register   +19.8 ps        +15.5 ps
+req_accept, req_nack output 520 ps    520 ps from the pin 432 ps from register +136.2 ps       +39.3 ps
+res_*                output 380 ps    380 ps from the pin 572 ps from register +216.8 ps       +33.0 ps
+core_rst_n           input 430 ps     430 ps to the pin   522 ps to register   +260.8 ps       +30.6 ps
+scan_in              input 430 ps     430 ps to the pin   522 ps to register   +21.3 ps        +21.0 ps
 scan_out             output 380 ps    none, held low      572 ps               no path         no path
 ==================== ================ =================== ==================== =============== ===============
 
-The sign-off command, on its own extraction, gives +181.4 ps of output setup
-at SS (``req_accept[1]``) and +49.7 ps of output hold at FF
-(``res_data[802]``) for the whole macro (run r07).
+The sign-off command, on its own extraction, gives +173.2 ps of output setup
+at SS (``req_nack[10]``) and +55.1 ps of output hold at FF
+(``res_tag[6]``) for the whole macro (r20 top run).
 
 For the cluster the budgets mean the following, with its cores' registers
 clocked at the reference:
@@ -266,11 +271,11 @@ rather than the budgets.
 Every port also has a minimum input or output delay of 0 against the
 reference, and hold is closed at FF with 8 ps of hold uncertainty. An input
 may therefore change as early as the reference arrival and no earlier. The
-request inputs keep only 13.6 ps of hold slack at FF (measurement T1). A
+request inputs keep only 15.5 ps of hold slack at FF (measurement T1). A
 core register clocked ahead of the reference by more than that slack plus its
 own clock-to-Q and wire delay breaks hold inside the macro, and the core must
 then add delay on its request wires. An output changes no earlier than the
-reference plus 8 ps and the output hold slack, at least 39.8 ps at FF. A core
+reference plus 8 ps and the output hold slack, at least 33.0 ps at FF. A core
 can clock its capturing register that much after the reference, plus its wire
 delay and less its hold time.
 
@@ -290,10 +295,10 @@ The shares and the measured drops are given in the following table.
 ================== ======== ===================== ===================== ==============================
 Level              Share    VDD, measured         VSS, measured         Source
 ================== ======== ===================== ===================== ==============================
-fpu_tile           0.8%     0.220% (1.54 mV)      0.184% (1.29 mV)      tile run
-smelt_fpu          1.2%     1.107% (7.75 mV)      1.074% (7.52 mV)      r07
-Both levels        2.0%     1.327% (9.29 mV)      1.258% (8.81 mV)      sum of the two rows
-Left unused        none     0.673%                0.742%                2.0% less the sum
+fpu_tile           0.8%     0.171% (1.20 mV)      0.169% (1.18 mV)      tile run
+smelt_fpu          1.2%     1.051% (7.36 mV)      1.021% (7.15 mV)      r20 top run
+Both levels        2.0%     1.222% (8.56 mV)      1.190% (8.33 mV)      sum of the two rows
+Left unused        none     0.778%                0.810%                2.0% less the sum
 ================== ======== ===================== ===================== ==============================
 
 The specification also gives the shares in mV at 0.63 V. Because the drop
@@ -303,34 +308,34 @@ tile 9), and the sum is an upper bound.
 
 The specification gives the whole 2% to the two levels and leaves the
 cluster's grid no share of it. The drop of the cluster's grid up to the M9
-pins comes on top. The unused 0.67% on VDD is not reserved for the cluster,
-because a later layout may take it up to the shares. The top has 0.09% of its
+pins comes on top. The unused 0.78% on VDD is not reserved for the cluster,
+because a later layout may take it up to the shares. The top has 0.15% of its
 own share left, and its grid has no straps to spare.
 
 6.2 Workload Power
 ------------------
 
 The power of one macro under the testbench's workload run (test=workload,
-2,632.28 ns at 952 ps) is given in the following table (run r07, at TT). The
-activity comes from a simulation without cell delays and leaves out glitch
-power. Each tile counts with the 4.942 mW of its own workload run, not with
-its activity in the top's run.
+2,632.28 ns at 952 ps) is given in the following table (r20 top run, at
+TT). The activity comes from a simulation without cell delays and leaves out
+glitch power. Each tile counts with the 4.704 mW of its own workload run
+(tile run), not with its activity in the top's run.
 
-=================================== ============ ===================
+=================================== ============ =====================
 Figure                              Value        Source
-=================================== ============ ===================
-Total                               127.9 mW     r07
-Sixteen tiles                       79.1 mW      r07, tile run
-Top's own cells                     48.8 mW      r07
-Top's cells, internal               24.3 mW      r07
-Top's cells, switching              24.3 mW      r07
-Top's cells, leakage                0.24 mW      r07
-Top's cells, clock tree             4.7 mW       r07
-Top's cells, registers              12.3 mW      r07
-Top's cells, combinational          31.8 mW      r07
-Energy over the workload run        336.6 nJ     r07
-32 macros on the die                4.09 W       32 x 127.9 mW
-=================================== ============ ===================
+=================================== ============ =====================
+Total                               112.0 mW     r20 top run
+Sixteen tiles                       75.3 mW      r20 top run, tile run
+Top's own cells                     36.8 mW      r20 top run
+Top's cells, internal               19.6 mW      r20 top run
+Top's cells, switching              16.9 mW      r20 top run
+Top's cells, leakage                0.23 mW      r20 top run
+Top's cells, clock tree             4.6 mW       r20 top run
+Top's cells, registers              11.0 mW      r20 top run
+Top's cells, combinational          21.2 mW      r20 top run
+Energy over the workload run        294.9 nJ     r20 top run
+32 macros on the die                3.58 W       32 x 112.0 mW
+=================================== ============ =====================
 
 Power at SS and FF has not been computed.
 
@@ -345,7 +350,7 @@ e+3 to e+n+2.
 
 The reset figures are given in the following table. They are those of the
 Smelt-FPU Interface, section 10, and the testbench's reset run checks them
-(run r07, in RTL and on the final netlist).
+(r20 top run, in RTL and on the final netlist).
 
 =============================== =========================================================
 Figure                          Value
@@ -369,34 +374,38 @@ its requests in flight when the macro is reset.
 
 The macro has 32 scan chains of inverting mux-D scan flops, shifted with
 scan_en high at up to 100 MHz (10 ns, shift mode). Chain 2t+k runs from
-scan_in[2t+k] through 109 to 112 top flops, a lockup latch, chain k of
-tile t (514 flops), a second lockup latch and 110 to 113 more top flops, and
+scan_in[2t+k] through 108 to 113 top flops, a lockup latch, chain k of
+tile t (514 flops), a second lockup latch and 109 to 113 more top flops, and
 then through an AND gate with scan_en to scan_out[2t+k]. The latches are open while
 the clock is low and hold the data across the skew between the levels. A
-chain's output is inverted when its length is odd.
+chain's output is inverted when its length is odd. The split of the top
+flops on the two sides of the tile comes from the flow's scan chain report,
+whose totals agree with the scan trace for every chain.
 
 The chains are given in the following table (the scan trace and scan shift
-simulation, layout of 15421fb).
+simulation of f26e62c).
 
-======================= ================ ========= ========== ===========
-Chains                  Flops a chain    Latches   Inverted   Source
-======================= ================ ========= ========== ===========
-0 to 6, 8 to 14         738              2         no         scan
-7 and 15                739              2         yes        scan
-16, 18, ... 30          733              2         yes        scan
-17, 19, ... 31          734              2         no         scan
-All 32                  23,546 flops     64        10 chains  scan
-======================= ================ ========= ========== ===========
+================================== ================ ========= ========== ===========
+Chains                             Flops a chain    Latches   Inverted   Source
+================================== ================ ========= ========== ===========
+0, 4, 8, 12                        739              2         yes        scan
+1 to 3, 5 to 7, 9 to 11, 13 to 15  740              2         no         scan
+16 and 24                          731              2         yes        scan
+17 to 23, 25 to 31                 732              2         no         scan
+All 32                             23,546 flops     64        6 chains   scan
+================================== ================ ========= ========== ===========
 
-A full load takes 739 shift cycles, 7.39 us at 100 MHz. In functional mode
+A full load takes 740 shift cycles, 7.40 us at 100 MHz. In functional mode
 (scan_en low) the AND gates hold every scan_out low, which the testbench
-checks in every run (run r07, RTL and final netlist). scan_en also forces
+checks in every run (r20 top run, RTL and final netlist). scan_en also forces
 every clock gate open. The function is not defined while scan_en is high, and
 a reset must follow a scan load before functional use.
 
-The shift mode was signed off with +4,666 ps of setup slack at SS and +7.8 ps
-of hold slack at FF (run r07), and the project's flat timing with every
-tile's netlist and parasitics passed shift mode at SS and FF.
+The top's sign-off run gives +4,586.7 ps of setup slack at SS and +7.4 ps
+of hold slack at FF in shift mode (r20 top run). The project's flat timing
+of the same layout, with every tile's netlist and parasitics, passed shift
+mode with +4,576.6 ps of setup slack at SS and +6.5 ps of hold slack at FF
+(flat).
 
 9 Configuration and Fence
 =========================
@@ -431,7 +440,7 @@ set, core 0 must keep one tag and one retry slot free for a configuration
 packet. Otherwise it can fill them with replays to the fenced tile and have no
 way to clear the fence. The sequence is
 given cycle by cycle in the Smelt-FPU Interface, section 9, and the
-testbench's config and fence runs check it (run r07).
+testbench's config and fence runs check it (r20 top run).
 
 10 Core Obligations
 ===================
@@ -511,28 +520,35 @@ by at most 2.0 ps at any port.
 12 Sources of the Figures
 =========================
 
-The runs behind the figures are given in the following table. All but r18
-are on the layout of commit 15421fb with the bench of commit fc89886. The tile run is
-that of commit fc89886, on the tile layout that the top holds. The
-sign-off runs of Release 1.0 (run record r14), on the same layouts with the
-bench of commit 02fe19b, gave the same figures as r07 and the tile run.
+The runs behind the figures are given in the following table. The r20 top
+run, the tile run, T1, scan and flat are on commit f26e62c, the Release 1.3
+build. The tile run is that of the tile layout that the top holds, and it
+gives the same figures as the tile's run of Release 1.2. Run r07, the flow
+reports and L1 are on the layout of commit 15421fb with the bench of commit
+fc89886, and r18 and r19 are on the builds named in their run records. The
+sign-off runs of Release 1.0 (run record r14), on the layout of 15421fb
+with the bench of commit 02fe19b, gave the same figures as r07.
 
-========== ======================================================================
-Run        What it is
-========== ======================================================================
-r07        the top's fourth whole sign-off run, SIGNOFF PASS (run record r07)
-r18        the hand-off LEFs with pin access and the LEF-GDS check on them
-           (run record r18)
-r19        the LEF margins from the wide-metal spacing rule and the parent
-           route test (run record r19)
-tile run   the tile's whole sign-off run, SIGNOFF PASS
-flow       the top flow's own stage reports (floorplan, pins, power grid)
-views      the hand-off views of ``make handoff``
-scan       the project's scan trace of the final top and its scan shift
-           simulation of all 32 chains
-T1         ``make integration-timing`` on the Release 1.2 build, described below
-L1         measurement of the hand-off LEF for this document, described below
-========== ======================================================================
+=========== ======================================================================
+Run         What it is
+=========== ======================================================================
+r20 top run the top's whole sign-off run on commit f26e62c, SIGNOFF PASS (run
+            record r20)
+r07         the top's fourth whole sign-off run, SIGNOFF PASS (run record r07)
+r18         the hand-off LEFs with pin access and the LEF-GDS check on them
+            (run record r18)
+r19         the LEF margins from the wide-metal spacing rule and the parent
+            route test (run record r19)
+tile run    the tile's whole sign-off run, SIGNOFF PASS
+flow        the top flow's own stage reports (floorplan, pins, power grid)
+views       the hand-off views of ``make handoff``
+scan        the project's scan trace of the final top, the flow's scan chain
+            report and the scan shift simulation of all 32 chains
+flat        the project's flat timing of the top with every tile's netlist and
+            parasitics
+T1          ``make integration-timing`` on the Release 1.3 build, described below
+L1          measurement of the hand-off LEF for this document, described below
+=========== ======================================================================
 
 T1 is measured by ``scripts/integration_timing.tcl``, which ``make
 integration-timing`` runs once per corner, with that corner's libraries and

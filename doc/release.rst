@@ -2,10 +2,158 @@
 Smelt-FPU Release Notes
 ==========================
 
-1 Release 1.2
+1 Release 1.3
 =============
 
 1.1 Release
+-----------
+
+Release 1.3 of Smelt-FPU is the commit of the project's repository whose
+message names it. Its sign-off inputs are those of commit f26e62c, on which
+the tile's and then the top's whole sign-off runs were made with
+``--record`` (run record r20). The commits after f26e62c add the records,
+the run record, pictures and documents. The RTL is the frozen RTL of commit
+21124ba with the one change of section 1.2, and the testbench and its cases
+are those of Release 1.0.
+
+1.2 Changes since Release 1.2
+-----------------------------
+
+The changes are given in the following table with the reason for each.
+
+==========================================  ==========================================================  ======
+Change                                      Reason                                                      Record
+==========================================  ==========================================================  ======
+An idle port loads a zero payload into its  the crossbar took 24.8 of the top's 50.55 mW, most of it     r20
+request register (``port_slice.v``)         on payload buses that followed idle ports' noise in 56%
+                                            of the workload's port cycles
+``make power-split``: the top's power and   the release's targets are counted by unit and kind, from    r20
+cells by unit and kind, from the sign-off   the sign-off run's own power table
+power run
+Global placement keeps its own repair out   it put about 21,000 of the top's 25,400 setup buffers into  r20
+of the netlist                              the bands and channels
+Estimated signal wire 0.018 kohm and 0.165  two thirds of the top's long routed nets lie on M6 and M7,  r20
+fF a um (the M6-M7 mix)                     which the platform's M2-M3 value priced 1.8 times too
+                                            resistive
+Routed repair and routed ECO keep 25 ps of  at 0 ps the routed repair spent the slack of 33 ps          r20
+setup slack                                 on the router's own slew and length rules
+The scan enable tree is built alone at      case analysis keeps it out of every later repair, and at    r20
+placement, on the platform's wire           the long nets' value 60 of its pins ended over the slew
+                                            limit at sign-off
+==========================================  ==========================================================  ======
+
+1.3 Hand-off Views
+------------------
+
+``make handoff`` writes the views of Release 1.2 (section 2.3) from the new
+top layout: ``smelt_fpu.gds``, ``smelt_fpu.lef``, ``smelt_fpu.v``, the top's
+timing models and parasitics at SS and FF and its two SDC files. The LEF's
+pins, straps and cut rule are unchanged, and ``make check-views`` with the
+parent route test holds them as before. The tile's views, layout and
+netlist are byte-identical to those of Release 1.2. The MANIFEST names the
+commit and the sign-off run of each level whose recorded inputs match the
+files.
+``make check-views`` passed on the release build: both LEFs against their
+GDS, every timing model within 2.0 ps of flat timing, the netlists against
+the signed-off DEF and every SPEF, and the parent route test with 5,091
+pins and 0 violations (r20).
+
+1.4 Runs
+--------
+
+The runs of this release are given in the following table.
+
+=========================== ================================================================
+Run                         Result
+=========================== ================================================================
+fpu_tile, whole run         SIGNOFF PASS, 27 checks, setup +25.9 ps, hold +6.56 ps,
+                            4.70 mW, static drop 0.17% (r20, commit f26e62c)
+smelt_fpu, whole run        SIGNOFF PASS, 29 checks, levels and goals included, setup
+                            +26.5 ps, hold +7.36 ps, 112.0 mW (36.76 mW in the top's own
+                            cells), static drop 1.05%, 33.6 GFLOP/s (r20, commit f26e62c)
+project checks              pass: floorplan, scan, four-state, report gate (three pending
+                            rows open), scan shift, flat timing (+23.8 ps, +6.5 ps),
+                            equivalence of both final netlists, power split (r20)
+``make signoff``, clean     not run on the release commit when it was made; section 1.4 is
+                            completed by a later commit
+checkout
+``make ci``, clean clone    passed on commit f26e62c in 2,914 s; on the release commit
+                            not yet run when it was made
+=========================== ================================================================
+
+The figures of both whole runs are in ``runs/signoff.csv``, and the README
+gives each target against its result and against Release 1.2.
+
+1.5 Open Items
+--------------
+
+The rows of ``signoff/pending`` are given in the following table.
+
+======================================== =====================================================
+Row                                      Figure and reason
+======================================== =====================================================
+release-smelt_fpu-added_instances        the top's flow adds 30,309 cells over synthesis
+                                         against the target of 19,744, half of Release 1.2's
+                                         39,489. Port buffers and the request inputs' hold
+                                         cells take 11,679 of them. Hold-cell choice, the
+                                         price and order of repair and the crossbar's
+                                         placement were tried (r20).
+flow-smelt_fpu-overflow                  the top's global route ends 15,044 tracks over the
+                                         adjusted capacity against the target of 5,800, and
+                                         detailed routing clears them in its first call. The
+                                         best figure of the release's flow was 12,239. The
+                                         crossbar's and the writeback's placement and
+                                         placement without timing weights were tried (r20).
+targets-smelt_fpu-placed_instances       248,481 placed instances against about 325,000. The
+                                         tiles came out smaller than estimated, TILES_PER_GROUP
+                                         is at its maximum, and nothing is added.
+flow-fpu_tile-overflow                   the tile's global route ends 6 tracks over the
+                                         adjusted capacity on M4, and detailed routing clears
+                                         them (r17).
+======================================== =====================================================
+
+The mutant survivors are those of section 4.4.2. The following weaknesses
+were found by runs, probes or reasoning and are not mended in this release.
+
+- The top's placement, and with it the global route, moves with small
+  changes to the flow: the scan enable tree alone moved the overflow from
+  12,239 to 15,044 tracks (r20), as the tile's LEF moved it in r19.
+- The routed repair counts pins at or over its own slew and length rules,
+  which are stricter than the library's. 215 such pins were left after the
+  top's routed repair and 34 after its ECO (with the ECO's 20% margins),
+  none over a library limit in the sign-off run.
+- Case analysis holds scan_en in the flow, so no step after placement
+  times its tree. It is built with margin at placement, and only sign-off's
+  electrical check and a timing of the final layout with scan_en released
+  show its slews.
+- The request inputs keep +19.8 ps of setup at SS inside the macro, down
+  from +90.1 ps, because req_valid now gates the 109 payload bits of its
+  port, and +15.5 ps of hold at FF against the reference register
+  (Integration Notes, section 5).
+- The power recovery was judged on the testbench's workload, whose ports
+  hold a request in 44% of their cycles. Busier ports would bring less.
+- The parent route test reaches each pin by a straight wire on its own
+  layer. Jogs, approaches from another layer and an integrator's own tools
+  were not tried (r19).
+- The threshold ECO orders its swaps by trial on the routed database and
+  was not compared with another order or with resizing.
+- A request can be NACKed many times in a row while its core's newer
+  requests to the same tile are granted (r09).
+- The divider's tininess round-up is never taken (r16).
+- The timing models hold the 5% derates in their setup and hold
+  constraints but not in their delays, and the kit has one set of RC
+  rules, so the SS and FF parasitics are the same extraction.
+- At 2 tiles a group, sixteen stall corners of queue_stall are not reached,
+  and no layout or sign-off ran at 2 or 3 tiles a group (r09).
+- The twin-tag case with two tiles sends the same op to both (r08).
+- The tile-level step of the tile 8 proof and the harness of the top 13
+  proof rest on reading the RTL (r08).
+
+
+2 Release 1.2
+=============
+
+2.1 Release
 -----------
 
 Release 1.2 of Smelt-FPU is the commit of the project's repository whose
@@ -16,7 +164,7 @@ table, the run records, the recorded figures, pictures and documents. The
 RTL is the frozen RTL of commit 21124ba, and the testbench and its cases
 are those of Release 1.0.
 
-1.2 Changes since Release 1.1
+2.2 Changes since Release 1.1
 -----------------------------
 
 The changes are given in the following table with the reason for each.
@@ -43,10 +191,10 @@ twin looked up once, swaps filed by the
 unit of their worst endpoint
 ==========================================  ==========================================================  ======
 
-1.3 Hand-off Views
+2.3 Hand-off Views
 ------------------
 
-``make handoff`` writes the views of Release 1.1 (section 2.3) with new
+``make handoff`` writes the views of Release 1.1 (section 3.3) with new
 LEFs. ``smelt_fpu.lef`` leaves each signal pin open to the outline on its
 layer with 0.072 um on either side, and each M9 strap open for 1.0 um all
 round, out to the edge. ``fpu_tile.lef`` is cut in the same way, with its
@@ -59,7 +207,7 @@ sections 2.2 and 11). The other views are rebuilt from the new top layout.
 The tile's layout, netlist and timing models are byte-identical to those
 of Release 1.1.
 
-1.4 Runs
+2.4 Runs
 --------
 
 The runs of this release are given in the following table.
@@ -88,7 +236,7 @@ The figures of both whole runs are in ``runs/signoff.csv``, and the README
 gives each target against its result. The top's workload power rose by
 1.0% against Release 1.1.
 
-1.5 Open Items
+2.5 Open Items
 --------------
 
 The rows of ``signoff/pending`` are given in the following table.
@@ -117,7 +265,7 @@ bands' horizontal capacity at the middle of each group (r13), and the
 placement draw that the tile's LEF sets moved it between 7,330 and 13,832
 tracks after repair.
 
-The mutant survivors are those of section 3.4.2. The following weaknesses
+The mutant survivors are those of section 4.4.2. The following weaknesses
 were found by runs, probes or reasoning and are not mended in this release.
 
 - The top's placement, and with it the global route and the first
@@ -149,10 +297,10 @@ were found by runs, probes or reasoning and are not mended in this release.
   proof rest on reading the RTL (r08).
 
 
-2 Release 1.1
+3 Release 1.1
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.1 of Smelt-FPU is the commit of the project's repository whose
@@ -163,7 +311,7 @@ records, the recorded figures, pictures and documents. The RTL is the frozen
 RTL of commit 21124ba, and the testbench and its cases are those of Release
 1.0.
 
-2.2 Changes since Release 1.0
+3.2 Changes since Release 1.0
 -----------------------------
 
 The changes are given in the following table with the reason for each.
@@ -196,10 +344,10 @@ hand-off
 with their own output folder
 ==========================================  ==========================================================  ======
 
-2.3 Hand-off Views
+3.3 Hand-off Views
 ------------------
 
-``make handoff`` writes the views of Release 1.0 (section 3.2), with the
+``make handoff`` writes the views of Release 1.0 (section 4.2), with the
 following differences. ``smelt_fpu.lef`` and ``fpu_tile.lef`` leave every
 signal pin open to the outline on its layer and give the supply straps
 (M9 at the top, M5 at the tile) as POWER and GROUND pins that no
@@ -209,7 +357,7 @@ GDS dates and each LEF's pin access, and names the sign-off run of each
 level whose recorded inputs match the files. ``make check-views`` checks
 the pin access as well (Integration Notes, section 11).
 
-2.4 Runs
+3.4 Runs
 --------
 
 The runs of this release are given in the following table.
@@ -236,7 +384,7 @@ checkout                    PASS (28 checks), smelt_fpu SIGNOFF PASS (30 checks)
 The figures of both whole runs are in ``runs/signoff.csv``, and the README
 gives each target against its result.
 
-2.5 Open Items
+3.5 Open Items
 --------------
 
 The rows of ``signoff/pending`` are given in the following table.
@@ -257,7 +405,7 @@ flow-fpu_tile-overflow                   the tile's global route ends 6 tracks o
                                          close (r17).
 ======================================== =====================================================
 
-The mutant survivors are those of section 3.4.2. The following weaknesses
+The mutant survivors are those of section 4.4.2. The following weaknesses
 were found by runs, probes or reasoning and are not mended in this release.
 
 - The top's placement and global route move with the tile's timing views.
@@ -285,10 +433,10 @@ were found by runs, probes or reasoning and are not mended in this release.
 - The tile-level step of the tile 8 proof and the harness of the top 13
   proof rest on reading the RTL (r08).
 
-3 Release 1.0
+4 Release 1.0
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.0 of Smelt-FPU is the commit of the project's repository whose
@@ -296,11 +444,11 @@ message names it. It holds the frozen RTL of commit 21124ba at TILES_PER_GROUP o
 layout that the tile's whole sign-off run passed, and the top layout of the
 committed flow, which the top's whole sign-off run passed. Both runs were
 made at commit 6fd6cea, whose recorded sign-off inputs the release commit
-holds unchanged, and are described in section 3.3 and run record r14. The layout is the one
+holds unchanged, and are described in section 4.3 and run record r14. The layout is the one
 first built at commit 15421fb, which the committed flow rebuilds exactly at
 four threads.
 
-3.2 Hand-off Views
+4.2 Hand-off Views
 ------------------
 
 ``make handoff`` writes the views of the following table into
@@ -325,7 +473,7 @@ MANIFEST                     size and sha256 of each file, the commit, and the s
 ``make check-views`` holds the views against the GDS, flat timing and the
 signed-off netlists (run record r10).
 
-3.3 Sign-off
+4.3 Sign-off
 ------------
 
 The runs that signed this commit off are given in the following table.
@@ -343,10 +491,10 @@ CI on a clean clone         ``make ci`` passed on commit bf4d640 in 2,784 s
 The figures of both runs are in ``runs/signoff.csv`` (written with
 ``--record``), and the README gives each target against its result.
 
-3.4 Open Items
+4.4 Open Items
 --------------
 
-3.4.1 Pending
+4.4.1 Pending
 ~~~~~~~~~~~~~
 
 The rows of ``signoff/pending`` are given in the following table.
@@ -356,14 +504,14 @@ Row                                      Figure and reason
 ======================================== =====================================================
 targets-smelt_fpu-placed_instances       264,190 placed instances against about 325,000. The
                                          tiles came out smaller than estimated, TILES_PER_GROUP
-                                         is at its maximum, and nothing is added (section 3.4.3).
+                                         is at its maximum, and nothing is added (section 4.4.3).
 flow-smelt_fpu-overflow                  the top's global route ends 10,897 tracks over the
                                          adjusted capacity in 5,184 gcells, and detailed
                                          routing clears them. Nine attempts, the best at 3,732
                                          tracks, are recorded in r13.
 ======================================== =====================================================
 
-3.4.2 Mutant Survivors
+4.4.2 Mutant Survivors
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off's mutant check lists three survivors, since it does not read the
@@ -387,7 +535,7 @@ the falling edge           (equivalence gave no answer). That the tile reads the
                            while done is high rests on reading the RTL.
 ========================== ===================================================================
 
-3.4.3 Size
+4.4.3 Size
 ~~~~~~~~~~
 
 The design has 264,190 placed instances against the specification's
@@ -395,7 +543,7 @@ estimate of about 325,000 (Smelt-FPU Specification, section 9.3). Each tile
 has about 11,500 against 18,000 and TILES_PER_GROUP is at its maximum.
 Nothing is added to reach the count.
 
-3.4.4 Weaknesses
+4.4.4 Weaknesses
 ~~~~~~~~~~~~~~~~
 
 The following weaknesses were found by runs, probes or reasoning and are
@@ -444,4 +592,4 @@ not mended in this release.
   release. CI's clean clone rebuilt both levels' DEF and netlists byte for
   byte (r14).
 - The top's global route still needs detailed routing to clear its
-  overflow (section 3.4.1 and r13).
+  overflow (section 4.4.1 and r13).

@@ -50,4 +50,10 @@ r19    smelt_fpu   route, cut A (M5 margin)   stopped      n/a       n/a      13
 r19    both        parent route, hand-off     n/a          n/a       n/a      n/a       0         n/a    n/a
 r19    fpu_tile    final, sign-off 157712b    +25.9        0         +6.56    6         0         10350  1,366.2
 r19    smelt_fpu   final, sign-off 157712b    +33.2        0         +6.81    11,605    0         69144  8,735.0
+r20    smelt_fpu   power split of 1.2         n/a          n/a       n/a      n/a       n/a       69144  n/a
+r20    smelt_fpu   global route, f1           +10.3        0         +4.3     12,239    n/a       61119  8,248.9
+r20    smelt_fpu   routed repair, f1          +0.7         0         +6.9     12,239    0         n/a    n/a
+r20    smelt_fpu   final, sign-off 01aa97d    +29.8        0         +5.53    12,239    0         62442  8,348.2
+r20    fpu_tile    final, sign-off f26e62c    +25.9        0         +6.56    6         0         10350  1,366.2
+r20    smelt_fpu   final, sign-off f26e62c    +26.5        0         +7.36    15,044    0         63968  8,546.7
 =====  ==========  =========================  ===========  ========  =======  ========  ========  =====  ===========
