@@ -77,8 +77,8 @@ project checks              pass: floorplan, scan, four-state, report gate (thre
 ``make signoff``, clean     not run on the release commit when it was made; section 1.4 is
                             completed by a later commit
 checkout
-``make ci``, clean clone    passed on commit f26e62c in 2,914 s; on the release commit
-                            not yet run when it was made
+``make ci``, clean clone    passed on commit f26e62c in 2,914 s and on the release commit
+                            5c67b3c in 3,247 s
 =========================== ================================================================
 
 The figures of both whole runs are in ``runs/signoff.csv``, and the README

@@ -106,9 +106,12 @@ the clock tree takes 4.79 mW.
 Each attempt ran from the scan stage of the top through global route at
 four threads, and the figures are those of the global-route report. Power
 is the layout tool's own estimate at global route on the workload's port
-activity at TT (``report_power_profile`` on a port trace of the testbench's
-workload run), which read 47.0 mW on the final 1.2 layout where the
-sign-off run reads 50.55 mW. Added cells are the flow's cells over
+activity at TT (its power report on a trace of the ports in the
+testbench's workload run), which read 47.0 mW on the final 1.2 layout
+where the sign-off run reads 50.55 mW. The estimate and the port trace were
+made with throwaway commands outside the repository, not with a committed
+script, and only the sign-off figures of sections 1 and 4 are reproducible
+from the repository. Added cells are the flow's cells over
 synthesis (repair, hold and port buffers). The 1.2 flow gave 39,003 added
 cells, 46.8 mW, -26.5 ps of setup at SS, +6.3 ps of hold at FF and 11,605
 tracks of overflow at global route.
@@ -389,7 +392,7 @@ four-state reset, scan shift of all 32 chains, flat timing, the report
 gate with three pending rows open, the equivalence of both final netlists
 with their RTL, the hand-off views and their checks, and the parent route
 test with 5,091 pins and 0 violations. ``make ci`` passed on a clean clone
-of f26e62c in 2,914 s.
+of f26e62c in 2,914 s and on one of the release commit 5c67b3c in 3,247 s.
 
 8 Not Checked
 -------------

@@ -24,9 +24,9 @@ figures in `runs/signoff.csv`), and both ended in SIGNOFF PASS. Both
 levels are **signed off**. Every figure below comes from that commit and its
 build unless its row says otherwise. Later commits add the records, the
 documents and the pictures, none of them an input of the sign-off runs.
-`make ci` passed on a clean clone of `f26e62c` in 2,914 s. `make signoff`
-from a clean checkout and `make ci` on a clean clone of the release commit
-are given in `doc/release.rst`, section 1.4.
+The release commit is `5c67b3c`. `make ci` passed on a clean clone of it
+in 3,247 s. `make signoff` from a clean checkout of it is given in
+`doc/release.rst`, section 1.4.
 
 Release 1.3 recovers power and cells in the top. An idle port now loads a
 zero payload into its request register, so the crossbar's long payload
@@ -154,7 +154,8 @@ The test command, which CI runs on a clean clone, is:
 
     make ci
 
-On a clean clone of `f26e62c` it passed in 2,914 s (49 minutes). It runs the
+On a clean clone of the release commit `5c67b3c` it passed in 3,247 s (54
+minutes), and on one of `f26e62c` in 2,914 s. It runs the
 sign-off command on the sources (lock, design, bench, coverage and mutants),
 the testbench at TILES_PER_GROUP of 2 and 3 (`make bench-sizes`), the flow of
 both levels at full size to routed GDS, the equivalence check of the last
