@@ -74,8 +74,10 @@ smelt_fpu, whole run        SIGNOFF PASS, 29 checks, levels and goals included, 
 project checks              pass: floorplan, scan, four-state, report gate (three pending
                             rows open), scan shift, flat timing (+23.8 ps, +6.5 ps),
                             equivalence of both final netlists, power split (r20)
-``make signoff``, clean     not run on the release commit when it was made; section 1.4 is
-                            completed by a later commit
+``make signoff``, clean     exit 0 in 6,153 s on the release commit 5c67b3c: fpu_tile SIGNOFF
+                            PASS (28 checks), smelt_fpu SIGNOFF PASS (30 checks), each with
+                            its record check, and every project check passing. Its top DEF
+                            and GDS were byte-identical to those of the recorded runs
 checkout
 ``make ci``, clean clone    passed on commit f26e62c in 2,914 s and on the release commit
                             5c67b3c in 3,247 s

@@ -393,6 +393,9 @@ gate with three pending rows open, the equivalence of both final netlists
 with their RTL, the hand-off views and their checks, and the parent route
 test with 5,091 pins and 0 violations. ``make ci`` passed on a clean clone
 of f26e62c in 2,914 s and on one of the release commit 5c67b3c in 3,247 s.
+``make signoff`` from a clean checkout of 5c67b3c ended with exit status 0
+in 6,153 s, both levels in SIGNOFF PASS with their record checks, and its
+top DEF and GDS were byte-identical to those of the recorded runs.
 
 8 Not Checked
 -------------

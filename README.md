@@ -25,8 +25,9 @@ levels are **signed off**. Every figure below comes from that commit and its
 build unless its row says otherwise. Later commits add the records, the
 documents and the pictures, none of them an input of the sign-off runs.
 The release commit is `5c67b3c`. `make ci` passed on a clean clone of it
-in 3,247 s. `make signoff` from a clean checkout of it is given in
-`doc/release.rst`, section 1.4.
+in 3,247 s, and `make signoff` from a clean checkout of it ended with exit
+status 0 in 6,153 s: both levels in SIGNOFF PASS with their record checks
+(every figure equal to the recorded one), and every project check passing.
 
 Release 1.3 recovers power and cells in the top. An idle port now loads a
 zero payload into its request register, so the crossbar's long payload
