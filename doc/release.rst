@@ -96,10 +96,10 @@ Row                                      Figure and reason
 ======================================== =====================================================
 release-smelt_fpu-added_instances        the top's flow adds 30,309 cells over synthesis
                                          against the target of 19,744, half of Release 1.2's
-                                         39,489. Port buffers and the request inputs' hold
-                                         cells take 11,679 of them. Hold-cell choice, the
-                                         price and order of repair and the crossbar's
-                                         placement were tried (r20).
+                                         39,489. Port buffers and hold cells (5,943 of
+                                         them on the request inputs) take 11,679 of them.
+                                         Hold-cell choice, the price and order of repair
+                                         and the crossbar's placement were tried (r20).
 flow-smelt_fpu-overflow                  the top's global route ends 15,044 tracks over the
                                          adjusted capacity against the target of 5,800, and
                                          detailed routing clears them in its first call. The

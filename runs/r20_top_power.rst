@@ -315,9 +315,10 @@ Static drop within 1.2% (top)                  1.05%         1.05%         met
 =============================================  ============  ============  =========
 
 The added cells miss by 10,565. The port buffers (one a port, which
-the electrical check asks for) and the hold cells of the request inputs,
-which come from the specification's minimum input delay of 0 against the
-reference and the 5% derates on the capture clock, make up 11,679 of
+the electrical check asks for) and the hold cells, 5,943 of them on the
+request inputs, which come from the specification's minimum input delay of
+0 against the reference and the 5% derates on the capture clock, make up
+11,679 of
 them, so the target leaves about 8,065 repair buffers, against
 18,630. Three founded kinds of attempt were made against the count:
 the hold cells (e5, e6, e8), the price and order of repair (e1, e2, e3,

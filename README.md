@@ -111,9 +111,10 @@ Closed:
 
 Open (`doc/release.rst` lists each with its reason):
 - The cells that the top's flow adds are 30,309 against the target of 19,744
-  (pending). One port buffer a port and the hold cells of the request
-  inputs, which the specification's minimum input delay of 0 sets, take
-  11,679 of them, and the repair keeps 18,630 buffers (r20).
+  (pending). One port buffer a port (5,089) and the hold cells (6,590,
+  5,943 of them on the request inputs, whose minimum input delay of 0 the
+  specification sets) take 11,679 of them, and the repair keeps 18,630
+  buffers (r20).
 - Global route of the top ends 15,044 tracks over the adjusted capacity
   against the target of 5,800 (pending, r20), and that of the tile 6
   tracks (pending, r17). Detailed routing clears both. The best figure of
