@@ -242,8 +242,8 @@ TILES_PER_GROUP) and are not configuration packets. The tile can grant when
 all of the following hold in cycle 1:
 
 - the block is out of reset,
-- the tile's fence mask bit, as seen by the arbiter, is clear, and fence_req
-  and fenced are both low,
+- the tile's fence mask bit, as seen by the arbiter, is clear, fence_req is
+  low, and fenced was low in this cycle and the one before (section 9),
 - the tile's issue_ready is high.
 
 A divide or square root (opcode 7 or 8 with req_rm of 4 or less) can be
@@ -281,20 +281,20 @@ cores' grantable requests are still granted.
 ------------
 
 Each arbiter counts its tile's accepted and NACKed requests in two 32-bit
-wrapping counters. A request counts on the tile it was folded onto by the
-modulo. The NACK counter can rise by up to eight in one cycle. Configuration
-packets are never counted, and nothing is counted while the internal reset is
-high.
+wrapping counters. A request is counted at edge 2, with its decision. A
+request counts on the tile it was folded onto by the modulo. The NACK counter
+can rise by up to eight in one cycle. Configuration packets are never counted,
+and nothing is counted while the internal reset is high.
 
 7 Writeback
 ===========
 
 Each tile keeps its results in a queue of four, and the head names its core.
 Each core has one writeback arbiter over the heads of its group's tiles that
-name it, and core 0's arbiter also serves the configuration response. The
-arbiter is round-robin and moves its pointer past the winner. The chosen
-result is registered into the core's result port, and the tile's head is
-popped at the same edge.
+name it, and core 0's arbiter also serves the configuration response. Its
+choice among the heads is free within the bounds below. The chosen result is
+registered into the core's result port, and the tile's head is popped at the
+same edge.
 
 A head that names a core is taken within four cycles of its first appearance,
 and within five for core 0. With fewer tiles a group the bounds are shorter
@@ -319,6 +319,8 @@ Packet      Code   Operand a                                         Response da
 CFG_FENCE   28     [15:0] new fence mask, bit n for tile n            status word after the write
 CFG_READ    29     [5:4] select, [3:0] tile number n                  selected value
 =========== ====== ================================================= ==========================
+
+Other bits of operand a, and operands b and c, are ignored.
 
 The CFG_READ selects are given in the following table.
 
@@ -560,15 +562,18 @@ edge that follows.
 issue_ready is low for the coming cycle whenever, after the coming edge, the
 queue could hold four results while S4 holds a valid result. Both writers'
 writes of this cycle are counted and this cycle's pop is ignored. While a
-finished quotient waits, issue_ready is also low whenever the queue could hold
-three or more results after the coming edge, whether or not S4 is valid. An
-op granted while issue_ready is high is always taken at the next edge.
+finished quotient is not written at the coming edge, issue_ready is also low
+whenever the queue could hold three or more results after the coming edge,
+whether or not S4 is valid. An op granted while issue_ready is high is always
+taken at the next edge.
 
-The main pipe, input register included, holds when the queue cannot take
-S4's result. That hold is computed from registered state and ignores the pop
-of its own cycle, so out_pop drives no pipeline enable. The queue has one
-free-entry count for both writers, and the main pipe writes first. The
-divider holds a finished result until the queue has room for it.
+The main pipe, input register included, holds when the queue cannot take S4's
+result. A divide or square root in the input register is not held and enters
+the divider at the next edge. That hold is computed from registered state and
+ignores the pop of its own cycle, so out_pop drives no pipeline enable. The
+queue has one free-entry count for both writers, and the main pipe writes
+first. Both writers ignore the pop of their own cycle. The divider holds a
+finished result until the queue has room for it.
 
 div_ready is low for the coming cycle while the divider is busy, while it
 holds a finished result, and while the input register holds a divide or
