@@ -138,12 +138,19 @@ The findings are given in the following table.
      - ``+test=fence``, message model
    * - S2
      - Plain round-robin passes a core that replays in the cycles its
-       pointer skips, so the core can be refused indefinitely.
+       pointer skips, so the core can be refused indefinitely. A pointer
+       that only holds on a flagged port is not enough: a core whose replays
+       meet only the cycles in which issue_ready or div_ready is low is still
+       refused at every presentation, and while the pointer holds on it, the
+       port after it wins every cycle and a third core is never accepted.
      - serious
-     - NACK flags with a pointer that holds on a flagged port (Smelt-FPU
+     - NACK flags with a pointer that holds on a flagged port. Once that port
+       is refused at the pointer, it keeps the tile or the divider until it
+       is granted, so it is refused at most 73 times there (Smelt-FPU
        Interface, section 6.2).
-     - ``+test=arbiter_fairness``. The pipeline model has two ports, where
-       plain round-robin is already fair, so it cannot show this case.
+     - ``+test=arbiter_fairness``, whose three timed replay cases fail
+       without the keeps. The pipeline model bounds the refusals at the
+       pointer to five and finds the case without the keeps.
    * - S3
      - A finished divide waits while steady FMA traffic keeps the queue at
        three, so the quotient never enters.

@@ -446,13 +446,18 @@ testbench's config and fence runs check it (r20 top run).
 ===================
 
 Each core attached to the macro must replay every NACKed request with the same
-fields until it is accepted, keep its tags unique while in flight, resolve
-the DYN rounding mode before issue, take every result in the cycle in which it
-is shown and discard its requests in flight at a reset. A core that needs a bound on
-the refusals of every request must replay its oldest refused request to a
-tile before any newer request to that tile, since the arbitration bounds
-the refusals of a core and not of one request (Interface, section 6.2). The rules are those
-of the Smelt-FPU Interface, section 14.
+fields until it is accepted, keep its tags unique while in flight, resolve the
+DYN rounding mode before issue, take every result in the cycle in which it is
+shown and discard its requests in flight at a reset. The rules are those of
+the Smelt-FPU Interface, section 14.
+
+Once a core is at its tile's arbitration pointer, it is refused at most 73
+times, whatever its replay timing. It reaches the pointer after at most seven
+other cores have been granted there, and until then it waits on how soon those
+cores replay, so a core that delays its replays delays the cores behind it.
+The bound is of a core, not of one request. A core that needs a bound on the
+refusals of every request must replay its oldest refused request to a tile
+before any newer request to that tile (Interface, section 6.2).
 
 11 Hand-off Views
 =================

@@ -255,27 +255,48 @@ NACKed.
 6.2 Round-Robin with NACK Flags
 -------------------------------
 
-The arbiter keeps a pointer p (0 to 7, a port of the group) and eight NACK
-flags F. In each cycle:
+The arbiter keeps a pointer p (0 to 7, a port of the group), eight NACK flags
+F, and can keep the tile or its divider for the port at the pointer. In each
+cycle:
 
 1. The winner w is the first port in the cyclic order p, p+1, ... whose
-   request is grantable. There is no winner when no request is grantable.
+   request is grantable. While the tile is kept, only port p's request can be
+   grantable, and while the divider is kept, no other port's divide is. There
+   is no winner when no request is grantable.
 2. Every other port that presents a request to this tile is NACKed. The flags
    become F'[i] = (F[i] or NACKed[i]) and not granted[i].
-3. If F[p] is set and port p was not granted, the pointer holds (p' = p).
+3. If F[p] is set and port p was not granted, the pointer holds (p' = p). If
+   port p presented a request in that cycle, the tile is kept for it from the
+   next cycle when issue_ready was low, and the divider is kept when the
+   request was a divide or square root. Both last until port p is granted.
    Otherwise p' is the first port i with F'[i] set in the cyclic order
    starting at w+1 (at p when there was no winner). When no flag is set, p' is
    w+1, or p when there was no winner.
 
-Reset clears p and F. With this rule a replaying core at the pointer is
-granted as soon as it presents a grantable request, so no core is refused
-indefinitely while every core replays. The rule bounds the refusals of a core,
-not of one request. A core that presents newer requests to the same tile
-between its replays can be granted those while one request is refused again
-and again. A core that needs a bound for every request must present its oldest
-refused request to a tile before any newer request to that tile. The flags
-also hold the pointer on a core whose divide waits for div_ready, while other
-cores' grantable requests are still granted.
+Reset clears p, F and both keeps. A kept tile grants nothing else, so it
+empties, and a kept divider takes no other divide, so it frees. Each can take
+port p's op from 72 cycles after the refusal that kept it on, since the tile
+holds at most ten results, the divider finishes within 17 cycles and each head
+is taken within five (section 7). A port at the pointer is therefore refused
+only at the refusal that starts a keep or while a keep is younger than 72
+cycles, and it starts at most two. A request is in flight until its decision
+is shown (section 14), so a core presents it again two cycles after a refusal
+at the earliest. A port is thus refused at most 73 times at the pointer,
+whatever its replay timing, not counting refusals while its tile is fenced
+(section 9) or in reset.
+
+A flagged port reaches the pointer after at most seven other ports have been
+granted there. Until then its refusals depend on how soon those ports present
+again, because a port at the pointer keeps the pointer, and once refused there
+the tile or divider, until it is granted. A core that replays late therefore
+delays the cores behind it. A divide at the pointer that waits for div_ready
+keeps only the divider, so other cores' FMAs are still granted.
+
+The rule bounds the refusals of a core, not of one request. A core that
+presents newer requests to the same tile between its replays can be granted
+those while one request is refused again and again. A core that needs a bound
+for every request must present its oldest refused request to a tile before any
+newer request to that tile.
 
 6.3 Counters
 ------------
@@ -462,7 +483,11 @@ Case                                         Outcome
 Two to eight cores name one tile in a cycle  One is accepted by the rule of section 6.2, the
                                              rest are NACKed, whatever the count.
 A divide finds div_ready low or a divide     NACKed, even if the tile takes other ops that
-granted in the previous cycle                cycle.
+granted in the previous cycle                cycle. At the pointer the core then keeps the
+                                             divider (section 6.2).
+A core's replays meet only the cycles in     At the pointer the core keeps the tile or the
+which the tile or its divider cannot take    divider, and is refused at most 73 times there
+the op                                       (section 6.2).
 Several tiles' heads name one core           The core's arbiter takes one a cycle, each head
                                              within four cycles. From cycle m+1 the port
                                              shows a result in every cycle until all heads
@@ -613,6 +638,10 @@ specification:
 - A result never comes before its own decision (section 5).
 - Core 0 keeps a tag free for configuration packets while a fence is set
   (section 14).
+- A port refused at the pointer while it presents keeps the tile or the
+  divider until it is granted (section 6.2). Without it, a core whose replays
+  meet only the cycles in which the tile cannot take its op is refused at
+  every presentation while the other core is granted.
 
 16 Builds with Fewer Tiles
 ==========================

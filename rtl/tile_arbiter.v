@@ -36,6 +36,12 @@ module tile_arbiter (
     reg       fenced_seen;
     reg       divide_granted;
 
+    // Once the flagged port at the pointer is refused while it presents, it
+    // keeps the tile if issue_ready was low, and the divider if its request
+    // was a divide, until it is granted.
+    reg       keep_tile;
+    reg       keep_divider;
+
     wire [7:0] pointer;
     wire [7:0] pick_any;
     wire [7:0] pick_plain;
@@ -45,6 +51,12 @@ module tile_arbiter (
     wire [7:0] nacked;
     wire [7:0] flags_next;
     wire       hold;
+    wire [7:0] at_pointer;
+    wire       pointer_divide;
+    wire       pointer_ok;
+    wire       use_pointer;
+    wire       use_any;
+    wire       use_plain;
     wire [7:0] start;
     wire [7:0] flagged;
     wire [7:0] pointer_next;
@@ -109,24 +121,35 @@ module tile_arbiter (
         rst <= group_reset;
     end
 
-    // Both candidates come from registers only, and div_ready, which arrives
+    // The candidates come from registers only, and div_ready, which arrives
     // late from the tile, only chooses between them. issue_ready is left out
     // of the crossbar select and gates the tile's in_valid and the decisions,
-    // since the tile ignores its operand pins while in_valid is low.
-    assign pick_any    = round_robin(request, pointer_upper);
-    assign pick_plain  = round_robin(request & ~divide_class, pointer_upper);
-    assign tile_open   = ~rst & ~fence_mask & ~fence_req & ~fenced_seen;
-    assign divide_open = div_ready & ~divide_granted;
-    assign select      = ({8{tile_open & divide_open}} & pick_any) |
-                         ({8{tile_open & ~divide_open}} & pick_plain);
-    assign grant       = {8{issue_ready}} & select;
-    assign issue       = issue_ready & (|select);
+    // since the tile ignores its operand pins while in_valid is low. A kept
+    // tile takes only the port at the pointer, and a kept divider no other
+    // port's divide.
+    assign pick_any       = round_robin(request, pointer_upper);
+    assign pick_plain     = round_robin(request & ~divide_class, pointer_upper);
+    assign at_pointer     = request & pointer;
+    assign pointer_divide = |(at_pointer & divide_class);
+    assign tile_open      = ~rst & ~fence_mask & ~fence_req & ~fenced_seen;
+    assign divide_open    = div_ready & ~divide_granted;
+    assign pointer_ok     = ~pointer_divide | divide_open;
+    assign use_pointer    = keep_tile ? pointer_ok : (keep_divider & pointer_divide & divide_open);
+    assign use_any        = ~keep_tile & ~keep_divider & divide_open;
+    assign use_plain      = ~keep_tile & ~(divide_open & (~keep_divider | pointer_divide));
+    assign select         = ({8{tile_open & use_pointer}} & at_pointer) |
+                            ({8{tile_open & use_any}} & pick_any) |
+                            ({8{tile_open & use_plain}} & pick_plain);
+    assign grant          = {8{issue_ready}} & select;
+    assign issue          = issue_ready & (|select);
 
     // ------------------------------------------------------------------------
     // Pointer and NACK flags
     // ------------------------------------------------------------------------
 
     // A flagged port at the pointer holds the pointer until it is granted.
+    // What it keeps drains while it is away, so a core whose replays meet
+    // only the cycles in which the tile is busy is still granted.
     assign pointer    = pointer_upper & ~(pointer_upper << 1);
     assign granted    = issue;
     assign nacked     = request & ~grant;
@@ -144,10 +167,14 @@ module tile_arbiter (
             pointer_upper  <= 8'hFF;
             nack_flags     <= 8'd0;
             divide_granted <= 1'b0;
+            keep_tile      <= 1'b0;
+            keep_divider   <= 1'b0;
         end else begin
             pointer_upper  <= thermometer(pointer_next);
             nack_flags     <= flags_next;
             divide_granted <= |(grant & divide_class);
+            keep_tile      <= hold & (keep_tile | ((|at_pointer) & ~issue_ready));
+            keep_divider   <= hold & (keep_divider | pointer_divide);
         end
     end
 

@@ -580,7 +580,7 @@ task automatic run_queue_stall();
     stalled[tile] = 0;
   for (int phase = 0; phase < 8; phase++) begin
     clear_stalls();
-    repeat (350) begin
+    repeat (450) begin
       for (int group = 0; group < group_total; group++) begin
         stall_feed(group, 7, (group + phase) % TILES_PER_GROUP, 1, phase < 4 ? SET_DIRECTED : -1);
         if (cycle % 9 == group && source_count[group * PORTS + 5] == 0)
@@ -1040,6 +1040,157 @@ task automatic run_arbiter_fairness();
     if (max_nacks[replayer[group]] == 0)
       fail($sformatf("core %0d was never NACKed, so the case was not reached", replayer[group]));
   end
+
+  // Replays timed against the tile's ready signals, each case run alone
+  load_vectors(SET_DIVSQRT);
+  replays_against_issue_ready();
+  replays_against_divider(1'b0);
+  replays_against_divider(1'b1);
+endtask
+
+// A refused request of the core waits for its replay. C and D present no new
+// request while one does, as a core must that needs a bound for every
+// request.
+function automatic bit refused_waiting(int core);
+  for (int tag = 0; tag < TAGS; tag++)
+    if (slot_state[core][tag] inside {SLOT_SENT, SLOT_REPLAY} && slot_nacks[core][tag] > 0)
+      return 1'b1;
+  return 1'b0;
+endfunction
+
+// Watch of one port of one tile over one case
+function automatic void watch_begin(int group, int tile, int port);
+  watch_tile        = group_tile(group, tile % TILES_PER_GROUP);
+  watch_port        = port;
+  watch_accepts     = 0;
+  watch_at_pointer  = 0;
+  watch_away        = 0;
+  watch_ahead       = 0;
+  watch_max_pointer = 0;
+  watch_max_away    = 0;
+  watch_max_ahead   = 0;
+endfunction
+
+// The watched port was refused at least once and accepted at least once.
+// Between two of its grants, at most seven other ports were granted at the
+// pointer while it was flagged, and it was refused at most POINTER_REFUSALS
+// times at the pointer.
+// A case built for 4 tiles a group is listed as not reached at 2 or 3.
+function automatic void watch_end(string name, int refusal_limit, bit four_tiles);
+  int core = (watch_tile / 4) * PORTS + watch_port;
+  watch_fold(1'b0);
+  $display("%s: core %0d accepted %0d times, refused at most %0d times at the pointer and %0d away from it, %0d grants at the pointer ahead of it",
+           name, core, watch_accepts, watch_max_pointer, watch_max_away, watch_max_ahead);
+  if (watch_accepts == 0)
+    fail($sformatf("%s: core %0d was never accepted at tile %0d", name, core, watch_tile));
+  if (watch_max_pointer + watch_max_away == 0 && four_tiles && TILES_PER_GROUP < 4)
+    $display("NOT REACHED [%s]: %s: core %0d was never refused", test_name, name, core);
+  else if (watch_max_pointer + watch_max_away == 0)
+    fail($sformatf("%s: core %0d was never refused, so the case was not reached", name, core));
+  assert (watch_max_pointer <= POINTER_REFUSALS)
+    else $error("%s: core %0d refused %0d times at the pointer", name, core, watch_max_pointer);
+  assert (watch_max_ahead <= 7)
+    else $error("%s: %0d ports granted at the pointer ahead of core %0d", name, watch_max_ahead, core);
+  assert (watch_max_pointer + watch_max_away <= refusal_limit)
+    else $error("%s: core %0d refused %0d times between two grants, over the case's limit of %0d",
+                name, core, watch_max_pointer + watch_max_away, refusal_limit);
+  watch_tile = -1;
+  watch_port = -1;
+endfunction
+
+// Core 1 keeps tile 0's queue near full, so that its issue_ready is high in
+// every second cycle, and core 3 presents one FMA, and replays it at once,
+// so that it is arbitrated only in the cycles in which issue_ready is low.
+// Without the reservation of the tile for the port at the pointer, core 1
+// wins every cycle in which the tile can take an op and core 3 is never
+// accepted. Cycle 0 is core 1's first presentation.
+task automatic replays_against_issue_ready();
+  int start;
+  int alternate = 0;
+  drain(300);
+  set_cores(100, 0);
+  watch_begin(0, 0, 3);
+  start = cycle + 2;
+  for (int tile = 1; tile < 4; tile++)
+    push_vector(1, SET_DIVSQRT, KIND_DIV, tile, start + tile - 1, EXPECT_ANY);
+  for (int i = 3; i < 15; i++)
+    push_vector(1, SET_FMA, KIND_MAIN, 0, start + i, EXPECT_ANY);
+  push_vector(3, SET_FMA, KIND_MAIN, 0, start + 60, EXPECT_ANY);
+  while (cycle < start + 2000) begin
+    if (source_count[1] < 2) begin
+      push_vector(1, SET_FMA, KIND_MAIN, alternate, 0, EXPECT_ANY);
+      alternate = 1 - alternate;
+    end
+    tick();
+  end
+  drain(500);
+  // Core 3 reaches the pointer at its first refusal
+  watch_end("replays against issue_ready", 1 + POINTER_REFUSALS, 1'b1);
+endtask
+
+// Core B presents a divide to one tile in every cycle and replays at once.
+// Core A presents its one divide two cycles after each cycle in which the
+// divider was granted, every 19 cycles, when div_ready is low. In the third
+// case core D, the port after A, takes the divider in place of B, with a
+// divide presented so that it is arbitrated in the cycle in which div_ready
+// rises and an FMA in every other cycle, and core C presents an FMA in every
+// cycle and replays at once, and C and D present no new request while one of
+// theirs waits for its replay. Without the reservation of the divider for the
+// port at the pointer, A is never accepted, and in the third case the
+// pointer holds on A while D wins every cycle and C is never accepted.
+task automatic replays_against_divider(bit third);
+  int group = 1;
+  int tile = 1;
+  int port_b = 2;
+  int port_a = 5;
+  int port_d = 6;
+  int port_c = 0;
+  int base = group * PORTS;
+  int divider_port = third ? port_d : port_b;
+  int first_grant = -1;
+  int next_divide = -1;
+  int finish;
+  drain(300);
+  set_cores(100, 0);
+  replay_delay[base + port_a] = 17;
+  watch_begin(group, tile, third ? port_c : port_a);
+  if (third)
+    push_vector(base + port_d, SET_DIVSQRT, KIND_DIV, tile, cycle + 1, EXPECT_ANY);
+  finish = cycle + 3000;
+  while (cycle < finish) begin
+    if (!third && source_count[base + port_b] < 2)
+      push_vector(base + port_b, SET_DIVSQRT, KIND_DIV, tile, 0, EXPECT_ANY);
+    if (third) begin
+      if (source_count[base + port_c] == 0 && !refused_waiting(base + port_c))
+        push_vector(base + port_c, SET_FMA, KIND_MAIN, tile, 0, EXPECT_ANY);
+      if (source_count[base + port_d] == 0 && !refused_waiting(base + port_d))
+        push_vector(base + port_d, cycle + 1 == next_divide ? SET_DIVSQRT : SET_FMA,
+                    cycle + 1 == next_divide ? KIND_DIV : KIND_MAIN, tile, cycle + 1, EXPECT_ANY);
+    end
+    tick();
+    // A divide accepted now was granted in the previous cycle
+    if (req_accept[base + divider_port] === 1'b1 &&
+        is_div(slot_op[base + divider_port][sent_tag[base + divider_port][(cycle + 2) % 4]].opcode,
+               slot_op[base + divider_port][sent_tag[base + divider_port][(cycle + 2) % 4]].rm)) begin
+      next_divide = cycle + 17;
+      if (first_grant < 0) begin
+        first_grant = cycle - 1;
+        push_vector(base + port_a, SET_DIVSQRT, KIND_DIV, tile, cycle + 1, EXPECT_ANY);
+      end
+    end
+  end
+  set_cores(100, 0);
+  drain(1000);
+  if (first_grant < 0)
+    fail("the divider was never granted, so the case was not reached");
+  // A reaches the pointer after one port. In the third case C waits at most
+  // for A, which keeps the pointer for at most two of its 19-cycle periods,
+  // and then for D, which presents in every cycle and keeps the divider for
+  // at most KEEP_LIMIT cycles.
+  if (third)
+    watch_end("replays against the divider, third core", 2 * 19 + KEEP_LIMIT, 1'b0);
+  else
+    watch_end("replays against the divider", 2 + POINTER_REFUSALS, 1'b0);
 endtask
 
 // ============================================================================

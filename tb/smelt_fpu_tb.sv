@@ -30,6 +30,10 @@ module smelt_fpu_tb;
   localparam int FMA_LATENCY     = 8;
   localparam int LATENCY_LIMIT   = 14;
   localparam int DIVIDER_LATENCY = 20;
+  // A kept tile or divider can take the port's op within KEEP_LIMIT cycles,
+  // and a port at the pointer is refused at most POINTER_REFUSALS times
+  localparam int KEEP_LIMIT       = 72;
+  localparam int POINTER_REFUSALS = 73;
   localparam int HEAD_WAIT       = TILES_PER_GROUP;
   localparam int HEAD_WAIT_CORE0 = TILES_PER_GROUP + 1;
   localparam int CFG_LOAD_EDGE   = 8;
@@ -244,6 +248,29 @@ module smelt_fpu_tb;
   int          arb_pointer    [TILES];
   logic [7:0]  arb_flags      [TILES];
   bit          arb_prev_div   [TILES];
+  // Tile or divider kept for the port at the pointer, and a keep of the
+  // tile that cannot be told because issue_ready was not known
+  bit          arb_keep_all   [TILES];
+  bit          arb_keep_div   [TILES];
+  bit          arb_keep_maybe [TILES];
+  int          keep_starts    [TILES];
+  int          keep_all_since [TILES];
+  int          keep_div_since [TILES];
+  int          keep_longest   = 0;
+
+  // One watched port of one tile. Between two of its grants it counts the
+  // port's refusals at the pointer and away from it, and the grants to other
+  // ports at the pointer while it is flagged and away from the pointer; the
+  // largest of each is kept.
+  int          watch_tile        = -1;
+  int          watch_port        = -1;
+  int          watch_accepts     = 0;
+  int          watch_at_pointer  = 0;
+  int          watch_away        = 0;
+  int          watch_ahead       = 0;
+  int          watch_max_pointer = 0;
+  int          watch_max_away    = 0;
+  int          watch_max_ahead   = 0;
   bit          strict_tile    [TILES];
   logic [31:0] count_accept   [TILES];
   logic [31:0] count_nack     [TILES];
@@ -627,6 +654,9 @@ module smelt_fpu_tb;
       arb_pointer[tile]   = 0;
       arb_flags[tile]     = '0;
       arb_prev_div[tile]  = 1'b0;
+      arb_keep_all[tile]  = 1'b0;
+      arb_keep_div[tile]  = 1'b0;
+      arb_keep_maybe[tile] = 1'b0;
       count_accept[tile]  = '0;
       count_nack[tile]    = '0;
       in_tile[tile]       = 0;
@@ -742,9 +772,25 @@ module smelt_fpu_tb;
     end
   endfunction
 
+  function automatic void watch_fold(bit restart);
+    if (watch_at_pointer > watch_max_pointer)
+      watch_max_pointer = watch_at_pointer;
+    if (watch_away > watch_max_away)
+      watch_max_away = watch_away;
+    if (watch_ahead > watch_max_ahead)
+      watch_max_ahead = watch_ahead;
+    if (restart) begin
+      watch_at_pointer = 0;
+      watch_away       = 0;
+      watch_ahead      = 0;
+    end
+  endfunction
+
   // Legal outcomes of one tile's round-robin: the first requester from the
   // pointer, or the first non-divide one when divides cannot be granted, or
-  // no grant at all when the tile cannot take an op.
+  // no grant at all when the tile cannot take an op. While the tile or its
+  // divider is kept for the port at the pointer, the other ports' requests,
+  // or their divides, are not grantable.
   function automatic void check_arbiter(int tile, int index, bit reset_arbitration);
     int         group = tile / 4;
     logic [7:0] eligible = '0;
@@ -761,6 +807,11 @@ module smelt_fpu_tb;
     bit         blocked;
     bit         legal;
     bit         divide_ready;
+    bit         hold;
+    bit         kept_free;
+    logic [7:0] allowed;
+    logic [7:0] pointer_bit;
+    int         first_free;
     int         start;
     int         found;
     int         expected;
@@ -776,10 +827,21 @@ module smelt_fpu_tb;
       divide[port]   = is_div(slot_op[core][tag].opcode, slot_op[core][tag].rm);
       granted[port]  = req_accept[core] === 1'b1;
     end
-    blocked    = reset_arbitration || mask_seen[tile] || fence_req[tile] || fenced[tile] || fenced_seen[tile];
-    first_any  = first_from(eligible, pointer);
-    first_main = first_from(eligible & ~divide, pointer);
+    blocked     = reset_arbitration || mask_seen[tile] || fence_req[tile] || fenced[tile] || fenced_seen[tile];
+    pointer_bit = 8'b1 << pointer;
+    allowed     = eligible;
+    if (arb_keep_all[tile])
+      allowed = allowed & pointer_bit;
+    if (arb_keep_div[tile])
+      allowed = allowed & (pointer_bit | ~divide);
+    first_any  = first_from(allowed, pointer);
+    first_main = first_from(allowed & ~divide, pointer);
     winner     = granted == '0 ? -1 : first_from(granted, 0);
+    // With the whole-tile reservation unknown, the outcome without it is
+    // also legal, and its ready checks are not made.
+    first_free = first_from(eligible & (arb_keep_div[tile] ? (pointer_bit | ~divide) : 8'hFF), pointer);
+    kept_free  = arb_keep_maybe[tile] && winner >= 0 && winner != first_any &&
+                 (winner == first_free || winner == first_from(eligible & ~divide, pointer));
 
     if (checks_on && eligible != '0) begin
       if (popcount8(granted) > 1)
@@ -789,12 +851,14 @@ module smelt_fpu_tb;
                        tile, winner, reset_arbitration, mask_seen[tile], fence_req[tile], fenced[tile], fenced_seen[tile]));
       else if (winner >= 0) begin
         legal = (winner == first_any && !(divide[winner] && arb_prev_div[tile])) || winner == first_main;
-        if (strict_tile[tile] && !divide[first_any])
+        if (strict_tile[tile] && first_any >= 0 && !divide[first_any])
           legal = winner == first_any;
+        if (kept_free)
+          legal = 1'b1;
         if (!legal)
           fail($sformatf("tile %0d granted port %0d; requests %b, divides %b, pointer %0d, flags %b, divide granted last cycle %b",
                          tile, winner, eligible, divide, pointer, arb_flags[tile], arb_prev_div[tile]));
-      end else if (strict_tile[tile] && !blocked && first_main >= 0) begin
+      end else if (strict_tile[tile] && !blocked && first_main >= 0 && !arb_keep_maybe[tile]) begin
         fail($sformatf("tile %0d granted nothing to requests %b (pointer %0d), though it should take ops",
                        tile, eligible, pointer));
       end
@@ -815,7 +879,7 @@ module smelt_fpu_tb;
     expected = (arb_prev_div[tile] || !divide_ready) ? first_main : first_any;
     if (checks_on && ready_known[tile] && !blocked && winner >= 0 && divide[winner] && !divide_ready)
       fail($sformatf("tile %0d granted a divide to port %0d while div_ready must be low", tile, winner));
-    if (checks_on && ready_known[tile] && !blocked && expected >= 0) begin
+    if (checks_on && ready_known[tile] && !blocked && expected >= 0 && !arb_keep_maybe[tile]) begin
       if (!ready_expected[tile] && granted != '0)
         fail($sformatf("tile %0d granted port %0d while issue_ready must be low (queue %0d, stages %b, quotient waiting %b)",
                        tile, winner, queue_level[tile], stage_valid[tile], ready_quotient[tile]));
@@ -832,9 +896,12 @@ module smelt_fpu_tb;
     end
 
     if (reset_arbitration) begin
-      arb_pointer[tile]  = 0;
-      arb_flags[tile]    = '0;
-      arb_prev_div[tile] = 1'b0;
+      arb_pointer[tile]    = 0;
+      arb_flags[tile]      = '0;
+      arb_prev_div[tile]   = 1'b0;
+      arb_keep_all[tile]   = 1'b0;
+      arb_keep_div[tile]   = 1'b0;
+      arb_keep_maybe[tile] = 1'b0;
       return;
     end
 
@@ -857,11 +924,66 @@ module smelt_fpu_tb;
       end
     end
 
-    // Pointer and NACK flags
+    if (tile == watch_tile && !reset_arbitration) begin
+      if (winner == pointer && winner != watch_port && arb_flags[tile][watch_port])
+        watch_ahead++;
+      if (eligible[watch_port] && granted[watch_port])
+        watch_accepts++;
+      else if (eligible[watch_port] && pointer == watch_port)
+        watch_at_pointer++;
+      else if (eligible[watch_port])
+        watch_away++;
+      watch_fold(granted[watch_port]);
+    end
+
+    // Pointer, NACK flags and reservations. A port refused at the pointer
+    // while it presents keeps the tile if issue_ready was low, and keeps
+    // the divider if its request was a divide, until it is granted.
     flags_next = (arb_flags[tile] | nacked) & ~granted;
-    if (arb_flags[tile][pointer] && !granted[pointer]) begin
-      arb_pointer[tile] = pointer;
-    end else begin
+    hold       = arb_flags[tile][pointer] && !granted[pointer];
+    // A kept tile or divider frees within KEEP_LIMIT cycles, so the port
+    // that keeps it is granted at any later presentation that the tile can
+    // take.
+    if (checks_on && hold && eligible[pointer] && !blocked && ready_known[tile] && !arb_keep_maybe[tile]) begin
+      if (arb_keep_all[tile] && cycle - keep_all_since[tile] >= KEEP_LIMIT)
+        fail($sformatf("tile %0d kept for port %0d since cycle %0d refused it in cycle %0d",
+                       tile, pointer, keep_all_since[tile] - 1, cycle - 1));
+      else if (arb_keep_div[tile] && !arb_keep_all[tile] && divide[pointer] && ready_expected[tile] &&
+               cycle - keep_div_since[tile] >= KEEP_LIMIT)
+        fail($sformatf("divider of tile %0d kept for port %0d since cycle %0d refused it in cycle %0d",
+                       tile, pointer, keep_div_since[tile] - 1, cycle - 1));
+    end
+    if (hold && eligible[pointer] && !blocked) begin
+      if (arb_keep_all[tile] && cycle - keep_all_since[tile] > keep_longest)
+        keep_longest = cycle - keep_all_since[tile];
+      if (arb_keep_div[tile] && divide[pointer] && ready_expected[tile] && cycle - keep_div_since[tile] > keep_longest)
+        keep_longest = cycle - keep_div_since[tile];
+    end
+    if (hold && eligible[pointer]) begin
+      if (!arb_keep_all[tile] && !arb_keep_maybe[tile]) begin
+        if (!ready_known[tile])
+          arb_keep_maybe[tile] = 1'b1;
+        else if (!ready_expected[tile]) begin
+          arb_keep_all[tile]   = 1'b1;
+          keep_all_since[tile] = cycle;
+        end
+        if (arb_keep_all[tile] || arb_keep_maybe[tile])
+          keep_starts[tile]++;
+      end
+      if (divide[pointer] && !arb_keep_div[tile]) begin
+        arb_keep_div[tile]   = 1'b1;
+        keep_div_since[tile] = cycle;
+        keep_starts[tile]++;
+      end
+    end
+    if (kept_free)
+      arb_keep_maybe[tile] = 1'b0;
+    if (!hold) begin
+      arb_keep_all[tile]   = 1'b0;
+      arb_keep_div[tile]   = 1'b0;
+      arb_keep_maybe[tile] = 1'b0;
+    end
+    if (!hold) begin
       start = winner >= 0 ? (winner + 1) % 8 : pointer;
       found = first_from(flags_next, start);
       arb_pointer[tile] = found >= 0 ? found : start;
@@ -1548,6 +1670,11 @@ module smelt_fpu_tb;
   endtask
 
   function automatic void finish_run();
+    int starts = 0;
+    for (int tile = 0; tile < TILES; tile++)
+      starts += keep_starts[tile];
+    $display("reservations for the port at the pointer: %0d begun, the latest refusal of a kept port %0d cycles after the reservation began",
+             starts, keep_longest);
     $display("run %s: %0d cycles, %0d accepts, %0d NACKs, %0d results and %0d configuration responses checked",
              test_name, cycle, total_accepts, total_nacks, total_results, total_responses);
     if (errors == 0) begin
@@ -1610,6 +1737,7 @@ module smelt_fpu_tb;
     for (int tile = 0; tile < TILES; tile++) begin
       strict_tile[tile]      = 1'b0;
       stall_cycles[tile]     = 0;
+      keep_starts[tile]      = 0;
       ready_checks[tile]     = 0;
       full_idle_grants[tile] = 0;
       full_holds[tile]       = 0;

@@ -54,7 +54,7 @@ report_stage 8_cts_before_repair
 # Repair
 # ----------------------------------------------------------------------------
 # The issue inputs have a narrow window: the late input budget at SS and a
-# zero minimum input delay at FF. Setup is first repaired with a margin, so
+# minimum input delay of 50 ps at FF. Setup is first repaired with a margin, so
 # hold buffers have room, and hold takes SLVT buffers, whose delay grows
 # least from FF to SS. A second pass wins back setup and mends hold again.
 repair_design

@@ -12,6 +12,7 @@ const
   QDEPTH:            2;
   DIV_CYCLES:        2;
   PASS_MAX:          NCORES - 1;
+  REFUSE_MAX:        5;
   HEAD_WAIT_MAX:     NTILES - 1;
   QUOTIENT_WAIT_MAX: 8;
   FENCE_WAIT_MAX:    16;
@@ -49,6 +50,9 @@ type
     div_last:  boolean;
     fence_req: boolean;
     passed:    array [core_t] of 0..PASS_MAX;
+    keep_all:  boolean;
+    keep_div:  boolean;
+    refused:   0..REFUSE_MAX;
   end;
 
   tile_state_t: record
@@ -199,6 +203,8 @@ var
   d:          core_t;
   y:          tile_t;
   hold:       boolean;
+  tile_open:  boolean;
+  p:          core_t;
   write_main: boolean;
   write_div:  boolean;
   room:       0..QDEPTH+2;
@@ -211,13 +217,22 @@ begin
   -- Arbitration of the port registers
   for x: tile_t do
     clear_op(grant[x]);
-    can_grant := !mask_seen(x) & !S.arbiter[x].fence_req
-               & !S.tile[x].fenced & S.tile[x].issue_ready;
+    p := S.arbiter[x].pointer;
+    tile_open := !mask_seen(x) & !S.arbiter[x].fence_req & !S.tile[x].fenced;
+    can_grant := tile_open & S.tile[x].issue_ready;
     for c: core_t do
       present[c] := S.port[c].valid & S.request[c][S.port[c].tag].tile = x;
       grantable[c] := present[c] & can_grant;
       if present[c] & kind_of(S.port[c]) = DIV then
         grantable[c] := grantable[c] & S.tile[x].div_ready & !S.arbiter[x].div_last;
+      end;
+
+      -- Tile or divider kept for the port at the pointer
+      if c != p & S.arbiter[x].keep_all then
+        grantable[c] := false;
+      end;
+      if c != p & S.arbiter[x].keep_div & present[c] & kind_of(S.port[c]) = DIV then
+        grantable[c] := false;
       end;
     end;
 
@@ -253,8 +268,20 @@ begin
       end;
     end;
 
-    if S.arbiter[x].flag[S.arbiter[x].pointer]
-       & !(found & winner = S.arbiter[x].pointer) then
+    -- A flagged port at the pointer holds it, and once refused there while
+    -- it presents keeps the tile (issue_ready low) or the divider (a divide)
+    hold := S.arbiter[x].flag[p] & !(found & winner = p);
+    n.arbiter[x].keep_all := hold & (S.arbiter[x].keep_all | (present[p] & !S.tile[x].issue_ready));
+    n.arbiter[x].keep_div := hold & (S.arbiter[x].keep_div | (present[p] & kind_of(S.port[p]) = DIV));
+    n.arbiter[x].refused := 0;
+    if hold & present[p] & tile_open then
+      assert S.arbiter[x].refused < REFUSE_MAX "port at the pointer refused again";
+      n.arbiter[x].refused := S.arbiter[x].refused + 1;
+    elsif hold then
+      n.arbiter[x].refused := S.arbiter[x].refused;
+    end;
+
+    if hold then
       n.arbiter[x].pointer := S.arbiter[x].pointer;
     else
       if found then
@@ -493,6 +520,9 @@ begin
     S.arbiter[x].pointer := 0;
     S.arbiter[x].div_last := false;
     S.arbiter[x].fence_req := false;
+    S.arbiter[x].keep_all := false;
+    S.arbiter[x].keep_div := false;
+    S.arbiter[x].refused := 0;
     for c: core_t do
       S.arbiter[x].flag[c] := false;
       S.arbiter[x].passed[c] := 0;
