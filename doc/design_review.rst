@@ -9,7 +9,8 @@ The specification was reviewed against the requirements before any design
 work, by reviewers who had no part in writing it. Every finding was shown with
 a failing case, and the specification was fixed for each. The control changes
 made after that were reviewed again in the same way, and those cases are S1 to
-S3. Severity is serious where an op can be lost, duplicated or starved, or a
+S3. The keeps of the arbitration (Smelt-FPU Interface, section 6.2) were
+reviewed in the same way, twice, and those cases are K1 to K8. Severity is serious where an op can be lost, duplicated or starved, or a
 target missed, and minor otherwise. The bench runs are named by their
 plusargs, and the two protocol models are the message model and the pipeline
 model of the Smelt-FPU Specification, section 13.
@@ -145,12 +146,13 @@ The findings are given in the following table.
        port after it wins every cycle and a third core is never accepted.
      - serious
      - NACK flags with a pointer that holds on a flagged port. Once that port
-       is refused at the pointer, it keeps the tile or the divider until it
-       is granted, so it is refused at most 73 times there (Smelt-FPU
-       Interface, section 6.2).
+       is refused at the pointer, it keeps the tile or the divider, so one
+       request is refused at most 73 times there when its core replays
+       within 23 cycles of each NACK (Smelt-FPU Interface, section 6.2).
      - ``+test=arbiter_fairness``, whose three timed replay cases fail
        without the keeps. The pipeline model bounds the refusals at the
-       pointer to five and finds the case without the keeps.
+       pointer of a core that replays in every cycle and finds the case
+       without the keeps.
    * - S3
      - A finished divide waits while steady FMA traffic keeps the queue at
        three, so the quotient never enters.
@@ -160,3 +162,67 @@ The findings are given in the following table.
      - ``+test=divmix``, ``+test=queue_stall``. The pipeline model bounds the
        quotient's wait, but at a queue of two it passes without this rule
        as well.
+   * - K1
+     - Two cores each replay only their oldest refused request. Each holds
+       a divider keep at the tile of the other's oldest request, so neither
+       presents what its keep waits for, and both dividers stay idle with
+       every divide to them refused.
+     - serious
+     - A keep lapses when its port presents nothing it is kept for in 25 to
+       32 cycles in a row. The bound is given for cores that replay within
+       23 cycles of each NACK.
+     - ``+test=arbiter_fairness`` (oldest first across tiles)
+   * - K2
+     - A core replays its refused divide at each NACK and sends FMAs to the
+       same tile between. The grant of an FMA ended its divider keep and
+       moved the pointer, so another core took the divider each time it
+       freed and the divide was never granted.
+     - serious
+     - The divider is kept for an owner until a divide is granted, and the
+       owner's divide then wins. The pointer does not hold on a divider keep,
+       so the owner's FMAs get no priority.
+     - ``+test=arbiter_fairness`` (newer ops between divides)
+   * - K3
+     - The reset state of sections 10.2 and 12 listed the pointers and
+       flags but not the keeps.
+     - minor
+     - Both sections list the keeps.
+     - ``+test=reset``, whose arbitration model clears the keeps at reset
+   * - K4
+     - The bound of 73 refusals at the pointer is derived for one request.
+       For a core that presents a different request in every cycle, the
+       specification's own numbers give 145.
+     - minor
+     - The interface gives both bounds.
+     - ``+test=arbiter_fairness`` (145 for a core between grants)
+   * - K5
+     - Core A replays only its oldest refused request, at tile Y, and is
+       flagged at tile X's pointer for a newer one. Core C does the same
+       the other way round. A never presents at X nor C at Y, so both
+       pointers hold for ever, and the cores that come first after them win
+       every cycle. Release 1.3 has the same fault.
+     - serious
+     - The pointer's hold lapses when its port presents nothing in 25 to 32
+       cycles in a row, and the pointer moves on with the flag still set.
+     - ``+test=arbiter_fairness`` (oldest first pointers)
+   * - K6
+     - A divide refused at the pointer while issue_ready is low, with the
+       divider busy, kept the whole tile until the divider freed, so every
+       other core's FMA was refused for up to 16 cycles.
+     - minor
+     - The tile is kept only when issue_ready alone refused the port.
+     - the testbench's arbitration model, in every run (how often the case
+       arose was not counted)
+   * - K7
+     - With the tile kept for port p and the divider for another owner, the
+       rule named two winners when both presented grantable requests.
+     - minor
+     - Port p's request wins over the owner's divide.
+     - the testbench's arbitration model, in every run (how often the case
+       arose was not counted)
+   * - K8
+     - The plan and the interface's section 15 still said that a keep lasts
+       until its port is granted.
+     - minor
+     - Both state the keeps as the rule does.
+     - none (documents)

@@ -451,13 +451,16 @@ DYN rounding mode before issue, take every result in the cycle in which it is
 shown and discard its requests in flight at a reset. The rules are those of
 the Smelt-FPU Interface, section 14.
 
-Once a core is at its tile's arbitration pointer, it is refused at most 73
-times, whatever its replay timing. It reaches the pointer after at most seven
-other cores have been granted there, and until then it waits on how soon those
-cores replay, so a core that delays its replays delays the cores behind it.
-The bound is of a core, not of one request. A core that needs a bound on the
-refusals of every request must replay its oldest refused request to a tile
-before any newer request to that tile (Interface, section 6.2).
+Once a core is at its tile's arbitration pointer, and if it presents each
+refused request again within 23 cycles of its NACK, one request is refused at
+most 73 times there, and the core at most 145 times if it presents a
+different request in every cycle. A core that replays later than that has no
+such bound. A core reaches the pointer after at most seven other cores have
+been granted there, and until then it waits on how soon those cores replay,
+so a core that delays its replays delays the cores behind it. A core that
+needs a bound on the refusals of every request must replay its oldest refused
+request to a tile before any newer request to that tile (Interface, section
+6.2).
 
 11 Hand-off Views
 =================

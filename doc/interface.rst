@@ -255,42 +255,61 @@ NACKed.
 6.2 Round-Robin with NACK Flags
 -------------------------------
 
-The arbiter keeps a pointer p (0 to 7, a port of the group), eight NACK flags
-F, and can keep the tile or its divider for the port at the pointer. In each
-cycle:
+The arbiter keeps a pointer p (0 to 7, a port of the group) and eight NACK
+flags F, and it can keep the tile for port p and the divider for one port,
+its owner. In each cycle:
 
 1. The winner w is the first port in the cyclic order p, p+1, ... whose
-   request is grantable. While the tile is kept, only port p's request can be
-   grantable, and while the divider is kept, no other port's divide is. There
-   is no winner when no request is grantable.
+   request is grantable. While the divider is kept, no other port's divide is
+   grantable, and the owner's divide wins when it is grantable. While the
+   tile is kept, only port p's request and the owner's divide are grantable,
+   and port p's request wins over the owner's divide. There is no winner when
+   no request is grantable.
 2. Every other port that presents a request to this tile is NACKed. The flags
    become F'[i] = (F[i] or NACKed[i]) and not granted[i].
-3. If F[p] is set and port p was not granted, the pointer holds (p' = p). If
-   port p presented a request in that cycle, the tile is kept for it from the
-   next cycle when issue_ready was low, and the divider is kept when the
-   request was a divide or square root. Both last until port p is granted.
-   Otherwise p' is the first port i with F'[i] set in the cyclic order
-   starting at w+1 (at p when there was no winner). When no flag is set, p' is
-   w+1, or p when there was no winner.
+3. If F[p] is set and port p was not granted, the pointer holds (p' = p),
+   unless its hold lapses (step 5). Otherwise p' is the first port i with
+   F'[i] set in the cyclic order starting at w+1 (at p+1 after a lapse, at p
+   when there was no winner). When no flag is set, p' is w+1, or p when there
+   was no winner.
+4. If F[p] is set and port p presented a request and was not granted, the
+   tile is kept for it from the next cycle when issue_ready alone refused it
+   (an FMA, or a divide with div_ready high, no divide granted in the
+   previous cycle and the divider not kept for another port). The divider is
+   kept with port p as its owner when the request was a divide or square root
+   and the divider was not kept. The tile keep ends when port p is granted,
+   and the divider keep when a divide is granted.
+5. The pointer's hold on a flagged port p, with the tile keep, lapses when
+   port p has presented nothing in 25 to 32 cycles in a row, and the divider
+   keep lapses when its owner has presented no divide in 25 to 32 cycles in a
+   row. The arbiter counts those cycles in steps of eight. F[p] stays set.
 
-Reset clears p, F and both keeps. A kept tile grants nothing else, so it
-empties, and a kept divider takes no other divide, so it frees. Each can take
-port p's op from 72 cycles after the refusal that kept it on, since the tile
-holds at most ten results, the divider finishes within 17 cycles and each head
-is taken within five (section 7). A port at the pointer is therefore refused
-only at the refusal that starts a keep or while a keep is younger than 72
-cycles, and it starts at most two. A request is in flight until its decision
-is shown (section 14), so a core presents it again two cycles after a refusal
-at the earliest. A port is thus refused at most 73 times at the pointer,
-whatever its replay timing, not counting refusals while its tile is fenced
-(section 9) or in reset.
+Reset clears p, F and both keeps. A kept tile grants only port p and once the
+owner's divide, so it empties, and a kept divider takes only its owner's
+divide, so it frees. Each can take its port's op from 72 cycles after the
+refusal that started the keep, since the tile holds at most ten results, the
+divider finishes within 17 cycles and each head is taken within five (section
+7). A request is in flight until its decision is shown (section 14), so a
+core presents it again two cycles after a refusal at the earliest.
+
+A port at the pointer that presents each refused request again within 23
+cycles of its NACK keeps the pointer and what it was given, so it is refused
+at most 73 times there for one request, whatever its replay timing within
+those 23 cycles, and at most 145 times if it presents a different request in
+every cycle. Not counted are refusals while its tile is fenced (section 9) or
+in reset, and those of a divide while the divider is kept for another port,
+which lasts until that port's divide is granted or its keep lapses. A core
+that replays later than that can lose the pointer and its keeps to a lapse,
+and is then refused without bound when its replays meet only the cycles in
+which its tile or divider is busy. The lapses keep two cores that each replay
+only their oldest request from holding each other's tiles or pointers for
+ever.
 
 A flagged port reaches the pointer after at most seven other ports have been
-granted there. Until then its refusals depend on how soon those ports present
-again, because a port at the pointer keeps the pointer, and once refused there
-the tile or divider, until it is granted. A core that replays late therefore
-delays the cores behind it. A divide at the pointer that waits for div_ready
-keeps only the divider, so other cores' FMAs are still granted.
+granted there or have lost the pointer to a lapse. Each of them keeps the
+pointer while it replays within the 23 cycles, so a core that replays late
+delays the cores behind it by up to 32 cycles a lapse. A divide that waits
+for div_ready keeps only the divider, so other cores' FMAs are still granted.
 
 The rule bounds the refusals of a core, not of one request. A core that
 presents newer requests to the same tile between its replays can be granted
@@ -455,8 +474,8 @@ of the rest, so a result that the writeback took in cycle e+2 is dropped.
 
 A reset drops every op in flight and clears every queue, the divider, the
 fence mask, every fence_req and fenced, the busy bit, the counters, and the
-arbitration pointers and flags. issue_ready and div_ready reset to 1. The
-port request-valid and decision registers have no reset, so the decision
+arbitration pointers, flags and keeps. issue_ready and div_ready reset to 1.
+The port request-valid and decision registers have no reset, so the decision
 offset holds through a reset. Every clock gate is open while the internal
 reset is high.
 
@@ -484,10 +503,15 @@ Two to eight cores name one tile in a cycle  One is accepted by the rule of sect
                                              rest are NACKed, whatever the count.
 A divide finds div_ready low or a divide     NACKed, even if the tile takes other ops that
 granted in the previous cycle                cycle. At the pointer the core then keeps the
-                                             divider (section 6.2).
+                                             divider if it is not kept (section 6.2).
 A core's replays meet only the cycles in     At the pointer the core keeps the tile or the
 which the tile or its divider cannot take    divider, and is refused at most 73 times there
-the op                                       (section 6.2).
+the op                                       for one request if it replays within 23 cycles
+                                             of each NACK (section 6.2).
+Two cores each replay only their oldest      A pointer's hold or a keep whose port presents
+request, and each is flagged at the pointer  nothing it is kept for lapses within 32 cycles,
+or holds a keep at the tile of the other's   and the tiles are granted again (section 6.2).
+oldest request
 Several tiles' heads name one core           The core's arbiter takes one a cycle, each head
                                              within four cycles. From cycle m+1 the port
                                              shows a result in every cycle until all heads
@@ -531,8 +555,9 @@ A reset during a divide                      The divide is dropped like any op i
                                              returns at the count of section 5.
 The first cycle after reset ends             Requests presented in cycle e+n+2 are arbitrated
                                              by a block in its reset state (section 10.2):
-                                             arbitration pointers at port 0, no NACK flag, the
-                                             busy bit clear, issue_ready and div_ready high.
+                                             arbitration pointers at port 0, no NACK flag, no
+                                             tile or divider kept, the busy bit clear,
+                                             issue_ready and div_ready high.
 ============================================ ===================================================
 
 13 Tile Ports
@@ -639,9 +664,9 @@ specification:
 - Core 0 keeps a tag free for configuration packets while a fence is set
   (section 14).
 - A port refused at the pointer while it presents keeps the tile or the
-  divider until it is granted (section 6.2). Without it, a core whose replays
-  meet only the cycles in which the tile cannot take its op is refused at
-  every presentation while the other core is granted.
+  divider (section 6.2). Without it, a core whose replays meet only the
+  cycles in which the tile cannot take its op is refused again and again at
+  the pointer.
 
 16 Builds with Fewer Tiles
 ==========================

@@ -105,13 +105,15 @@ protocol.
 
 Each tile's arbiter grants one request a cycle by round-robin with NACK flags
 and a pointer that holds on a flagged port. A flagged port refused at the
-pointer keeps the tile or its divider until it is granted, so its replays
-cannot keep missing the cycles in which the tile can take its op. A request is
-granted only if its tile is out of reset, not fenced and shows issue_ready,
-and a divide also needs div_ready and no divide grant to the same tile in the
-previous cycle. The one-hot grant selects the crossbar in the same cycle, so
-the payload is in the tile input register at edge 2 together with the ports'
-decisions. Only one 113-bit bus a tile crosses the middle of its group.
+pointer keeps the tile or its divider, so its replays cannot keep missing the
+cycles in which the tile can take its op. A hold or keep whose port stays away
+for about 30 cycles lapses, so cores that replay only their oldest request
+cannot block each other's tiles. A request is granted only if its tile is out
+of reset, not fenced and shows issue_ready, and a divide also needs div_ready
+and no divide grant to the same tile in the previous cycle. The one-hot grant
+selects the crossbar in the same cycle, so the payload is in the tile input
+register at edge 2 together with the ports' decisions. Only one 113-bit bus a
+tile crosses the middle of its group.
 
 The writeback loop (head valid and core, per-core arbiter, out_pop) is closed
 in one cycle over about 350 um. A register inside it would either show a

@@ -1046,6 +1046,9 @@ task automatic run_arbiter_fairness();
   replays_against_issue_ready();
   replays_against_divider(1'b0);
   replays_against_divider(1'b1);
+  oldest_first_across_tiles();
+  newer_ops_between_divides();
+  oldest_first_pointers();
 endtask
 
 // A refused request of the core waits for its replay. C and D present no new
@@ -1284,5 +1287,145 @@ task automatic run_undefined_ops();
         push_custom(i, undefined_op(i, random_below(4)), 0, EXPECT_ANY);
     tick();
   end
+  drain(1000);
+endtask
+
+// Cores X (1) and Y (3) replay only their oldest refused request and send
+// new ones in between, V (6), W_A (0) and W_B (2) replay at once, and every
+// request is a divide to tile A (req_tile 0) or B (1). X's newest request
+// keeps A's divider while X replays only its oldest, at B, and Y's keeps B's
+// while Y replays only its oldest, at A. Without the lapse of an idle keep
+// neither divider is granted again. Cycle 0 is V's first presentation.
+task automatic oldest_first_across_tiles();
+  int start;
+  int finish;
+  drain(300);
+  set_cores(100, 0);
+  oldest_only[1] = 1'b1;
+  oldest_only[3] = 1'b1;
+  start = cycle + 2;
+  push_vector(6, SET_DIVSQRT, KIND_DIV, 0, start, EXPECT_ANY);
+  push_vector(6, SET_DIVSQRT, KIND_DIV, 1, start + 1, EXPECT_ANY);
+  push_vector(0, SET_DIVSQRT, KIND_DIV, 0, start + 1, EXPECT_ANY);
+  push_vector(2, SET_DIVSQRT, KIND_DIV, 1, start + 2, EXPECT_ANY);
+  push_vector(1, SET_DIVSQRT, KIND_DIV, 1, start + 3, EXPECT_ANY);
+  push_vector(1, SET_DIVSQRT, KIND_DIV, 0, start + 4, EXPECT_ANY);
+  push_vector(1, SET_DIVSQRT, KIND_DIV, 0, start + 22, EXPECT_ANY);
+  push_vector(3, SET_DIVSQRT, KIND_DIV, 0, start + 3, EXPECT_ANY);
+  push_vector(3, SET_DIVSQRT, KIND_DIV, 1, start + 4, EXPECT_ANY);
+  push_vector(3, SET_DIVSQRT, KIND_DIV, 1, start + 22, EXPECT_ANY);
+  finish = start + 400;
+  while (cycle < finish && (cycle < start + 30 || !bench_quiet))
+    tick();
+  $display("oldest first across tiles: %0d keeps lapsed, all ops %s by cycle %0d of the case",
+           keep_lapses, bench_quiet ? "returned" : "NOT returned", cycle - start);
+  if (!bench_quiet)
+    fail("oldest first across tiles: the six cores' divides did not all return within 400 cycles");
+  if (keep_lapses == 0 && TILES_PER_GROUP == 4)
+    fail("oldest first across tiles: no keep lapsed, so the case was not reached");
+  oldest_only[1] = 1'b0;
+  oldest_only[3] = 1'b0;
+endtask
+
+// Core Z (5) presents a divide to tile 0 in every cycle and replays at once.
+// Core X (1) presents one divide d in cycle 2, replays it oldest first at
+// each NACK, and presents a new FMA to tile 0 in every other cycle. Without
+// the divider kept until X is granted a divide, each grant of X's FMAs ends
+// the keep, Z takes the divider every time it frees and d is never granted.
+task automatic newer_ops_between_divides();
+  int start;
+  int finish;
+  int divide_tag = -1;
+  int divide_nacks = 0;
+  bit divide_done = 1'b0;
+  drain(300);
+  set_cores(100, 0);
+  oldest_only[1] = 1'b1;
+  start = cycle + 2;
+  push_vector(1, SET_DIVSQRT, KIND_DIV, 0, start + 2, EXPECT_ANY);
+  finish = start + 2500;
+  while (cycle < finish) begin
+    if (source_count[5] < 2)
+      push_vector(5, SET_DIVSQRT, KIND_DIV, 0, 0, EXPECT_ANY);
+    if (cycle >= start + 2 && source_count[1] < 2)
+      push_vector(1, SET_FMA, KIND_MAIN, 0, 0, EXPECT_ANY);
+    tick();
+    if (divide_tag < 0 && cycle == start + 2)
+      for (int tag = 0; tag < TAGS; tag++)
+        if (slot_state[1][tag] == SLOT_SENT && slot_present[1][tag] == start + 2)
+          divide_tag = tag;
+    if (divide_tag >= 0 && !divide_done) begin
+      divide_nacks = slot_nacks[1][divide_tag];
+      divide_done  = slot_state[1][divide_tag] inside {SLOT_ACCEPTED, SLOT_FREE};
+    end
+  end
+  set_cores(100, 0);
+  drain(1000);
+  oldest_only[1] = 1'b0;
+  $display("newer ops between divides: core 1's divide %s after %0d refusals",
+           divide_done ? "accepted" : "NOT accepted", divide_nacks);
+  if (divide_tag < 0)
+    fail("newer ops between divides: core 1's divide was not presented in cycle 2");
+  else if (!divide_done)
+    fail("newer ops between divides: core 1's divide was not accepted within 2,500 cycles");
+  else if (divide_nacks == 0)
+    fail("newer ops between divides: core 1's divide was never refused, so the case was not reached");
+  assert (divide_nacks <= REQUEST_REFUSALS)
+    else $error("newer ops between divides: core 1's divide refused %0d times", divide_nacks);
+endtask
+
+// FMAs only, from reset, in group 0 with tiles X (req_tile 0) and Y (1).
+// Cores A (0) and C (4) replay only their oldest refused request, A's at Y
+// and C's at X, while each has a newer request refused at the other tile,
+// where it is flagged at the pointer. B (1) then presents to X and D (5) to
+// Y in every cycle, and come first from those pointers. Without the lapse
+// of the pointer's hold on a port that presents nothing, A and C are never
+// accepted. Cycle k below is the arbitration cycle of the case.
+task automatic oldest_first_pointers();
+  int first_edge;
+  int start;
+  int finish;
+  drain(300);
+  set_cores(100, 0);
+  pulse_reset(2, first_edge);
+  wait_cycles(8);
+  oldest_only[0] = 1'b1;
+  oldest_only[4] = 1'b1;
+  replay_delay[6] = 1;
+  replay_delay[2] = 1;
+  start = cycle + 2;
+  // k = 1: B and E to X, A and G to Y
+  push_vector(1, SET_FMA, KIND_MAIN, 0, start, EXPECT_ANY);
+  push_vector(6, SET_FMA, KIND_MAIN, 0, start, EXPECT_ANY);
+  push_vector(0, SET_FMA, KIND_MAIN, 1, start, EXPECT_ANY);
+  push_vector(2, SET_FMA, KIND_MAIN, 1, start, EXPECT_ANY);
+  // k = 2: B and C to X, D and A to Y
+  push_vector(1, SET_FMA, KIND_MAIN, 0, start + 1, EXPECT_ANY);
+  push_vector(4, SET_FMA, KIND_MAIN, 0, start + 1, EXPECT_ANY);
+  push_vector(5, SET_FMA, KIND_MAIN, 1, start + 1, EXPECT_ANY);
+  push_vector(0, SET_FMA, KIND_MAIN, 1, start + 1, EXPECT_ANY);
+  // k = 3: H and A to X, I and C to Y; k = 4: E, G, A and C replay
+  push_vector(7, SET_FMA, KIND_MAIN, 0, start + 2, EXPECT_ANY);
+  push_vector(0, SET_FMA, KIND_MAIN, 0, start + 2, EXPECT_ANY);
+  push_vector(3, SET_FMA, KIND_MAIN, 1, start + 2, EXPECT_ANY);
+  push_vector(4, SET_FMA, KIND_MAIN, 1, start + 2, EXPECT_ANY);
+  finish = start + 400;
+  while (cycle < finish) begin
+    if (cycle >= start + 3) begin
+      if (source_count[1] == 0)
+        push_vector(1, SET_FMA, KIND_MAIN, 0, 0, EXPECT_ANY);
+      if (source_count[5] == 0)
+        push_vector(5, SET_FMA, KIND_MAIN, 1, 0, EXPECT_ANY);
+    end
+    tick();
+  end
+  $display("oldest first pointers: A %s, C %s after 400 cycles of the case, %0d keeps or holds lapsed",
+           refused_waiting(0) ? "still refused" : "served", refused_waiting(4) ? "still refused" : "served",
+           keep_lapses);
+  if (refused_waiting(0) || refused_waiting(4))
+    fail("oldest first pointers: core 0 or core 4 still refused while cores 1 and 5 stream");
+  oldest_only[0] = 1'b0;
+  oldest_only[4] = 1'b0;
+  set_cores(100, 0);
   drain(1000);
 endtask

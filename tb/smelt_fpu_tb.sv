@@ -31,9 +31,11 @@ module smelt_fpu_tb;
   localparam int LATENCY_LIMIT   = 14;
   localparam int DIVIDER_LATENCY = 20;
   // A kept tile or divider can take the port's op within KEEP_LIMIT cycles,
-  // and a port at the pointer is refused at most POINTER_REFUSALS times
+  // a port at the pointer is refused at most POINTER_REFUSALS times, and a
+  // request replayed within 23 cycles of each NACK REQUEST_REFUSALS times
   localparam int KEEP_LIMIT       = 72;
-  localparam int POINTER_REFUSALS = 73;
+  localparam int POINTER_REFUSALS = 145;
+  localparam int REQUEST_REFUSALS = 73;
   localparam int HEAD_WAIT       = TILES_PER_GROUP;
   localparam int HEAD_WAIT_CORE0 = TILES_PER_GROUP + 1;
   localparam int CFG_LOAD_EDGE   = 8;
@@ -251,8 +253,13 @@ module smelt_fpu_tb;
   // Tile or divider kept for the port at the pointer, and a keep of the
   // tile that cannot be told because issue_ready was not known
   bit          arb_keep_all   [TILES];
-  bit          arb_keep_div   [TILES];
+  int          arb_div_owner  [TILES];
   bit          arb_keep_maybe [TILES];
+  int          arb_tile_idle  [TILES];
+  int          arb_div_idle   [TILES];
+  int          arb_idle_clock [TILES];
+  int          keep_lapses    = 0;
+  bit          oldest_only    [CORES];
   int          keep_starts    [TILES];
   int          keep_all_since [TILES];
   int          keep_div_since [TILES];
@@ -655,8 +662,11 @@ module smelt_fpu_tb;
       arb_flags[tile]     = '0;
       arb_prev_div[tile]  = 1'b0;
       arb_keep_all[tile]  = 1'b0;
-      arb_keep_div[tile]  = 1'b0;
+      arb_div_owner[tile]  = -1;
       arb_keep_maybe[tile] = 1'b0;
+      arb_tile_idle[tile]  = 0;
+      arb_div_idle[tile]   = 0;
+      arb_idle_clock[tile] = 0;
       count_accept[tile]  = '0;
       count_nack[tile]    = '0;
       in_tile[tile]       = 0;
@@ -808,6 +818,13 @@ module smelt_fpu_tb;
     bit         legal;
     bit         divide_ready;
     bit         hold;
+    bit         flag_hold;
+    bit         kept_any;
+    int         owner;
+    bit         tile_lapse;
+    bit         pointer_ok;
+    bit         idle_tick;
+    bit         div_lapse;
     bit         kept_free;
     logic [7:0] allowed;
     logic [7:0] pointer_bit;
@@ -831,15 +848,20 @@ module smelt_fpu_tb;
     pointer_bit = 8'b1 << pointer;
     allowed     = eligible;
     if (arb_keep_all[tile])
-      allowed = allowed & pointer_bit;
-    if (arb_keep_div[tile])
-      allowed = allowed & (pointer_bit | ~divide);
+      allowed = allowed & (pointer_bit | (arb_div_owner[tile] >= 0 ? (8'b1 << arb_div_owner[tile]) & divide : 8'h00));
+    if (arb_div_owner[tile] >= 0)
+      allowed = allowed & ((8'b1 << arb_div_owner[tile]) | ~divide);
     first_any  = first_from(allowed, pointer);
     first_main = first_from(allowed & ~divide, pointer);
+    // The owner of a kept divider wins with its divide, after port p at a
+    // kept tile
+    if (arb_div_owner[tile] >= 0 && allowed[arb_div_owner[tile]] && divide[arb_div_owner[tile]] &&
+        !(arb_keep_all[tile] && allowed[pointer] && (!divide[pointer] || pointer == arb_div_owner[tile])))
+      first_any = arb_div_owner[tile];
     winner     = granted == '0 ? -1 : first_from(granted, 0);
     // With the whole-tile reservation unknown, the outcome without it is
     // also legal, and its ready checks are not made.
-    first_free = first_from(eligible & (arb_keep_div[tile] ? (pointer_bit | ~divide) : 8'hFF), pointer);
+    first_free = first_from(eligible & (arb_div_owner[tile] >= 0 ? ((8'b1 << arb_div_owner[tile]) | ~divide) : 8'hFF), pointer);
     kept_free  = arb_keep_maybe[tile] && winner >= 0 && winner != first_any &&
                  (winner == first_free || winner == first_from(eligible & ~divide, pointer));
 
@@ -900,8 +922,11 @@ module smelt_fpu_tb;
       arb_flags[tile]      = '0;
       arb_prev_div[tile]   = 1'b0;
       arb_keep_all[tile]   = 1'b0;
-      arb_keep_div[tile]   = 1'b0;
+      arb_div_owner[tile]  = -1;
       arb_keep_maybe[tile] = 1'b0;
+      arb_tile_idle[tile]  = 0;
+      arb_div_idle[tile]   = 0;
+      arb_idle_clock[tile] = 0;
       return;
     end
 
@@ -936,55 +961,82 @@ module smelt_fpu_tb;
       watch_fold(granted[watch_port]);
     end
 
-    // Pointer, NACK flags and reservations. A port refused at the pointer
-    // while it presents keeps the tile if issue_ready was low, and keeps
-    // the divider if its request was a divide, until it is granted.
+    // Pointer, NACK flags and keeps. A flagged port refused at the pointer
+    // while it presents keeps the tile if issue_ready alone refused it, until
+    // it is granted, and the divider if its request was a divide, until a
+    // divide is granted. A keep, and the pointer's hold, lapse at the fourth
+    // tick of an eight-cycle count in which the port has presented nothing
+    // it is kept for; the pointer then moves on from p+1.
     flags_next = (arb_flags[tile] | nacked) & ~granted;
-    hold       = arb_flags[tile][pointer] && !granted[pointer];
+    flag_hold  = arb_flags[tile][pointer] && !granted[pointer];
+    owner      = arb_div_owner[tile];
+    kept_any   = arb_keep_all[tile] || arb_keep_maybe[tile];
+    idle_tick  = arb_idle_clock[tile] == 7;
+    arb_idle_clock[tile] = (arb_idle_clock[tile] + 1) % 8;
+    tile_lapse = flag_hold && arb_tile_idle[tile] == 3 && idle_tick && !eligible[pointer];
+    pointer_ok = eligible[pointer] &&
+                 (!divide[pointer] || (divide_ready && !arb_prev_div[tile] && (owner < 0 || owner == pointer)));
+    div_lapse  = owner >= 0 && arb_div_idle[tile] == 3 && idle_tick && !(eligible[owner] && divide[owner]);
+
     // A kept tile or divider frees within KEEP_LIMIT cycles, so the port
     // that keeps it is granted at any later presentation that the tile can
     // take.
-    if (checks_on && hold && eligible[pointer] && !blocked && ready_known[tile] && !arb_keep_maybe[tile]) begin
-      if (arb_keep_all[tile] && cycle - keep_all_since[tile] >= KEEP_LIMIT)
+    if (checks_on && !blocked && ready_known[tile] && !arb_keep_maybe[tile]) begin
+      if (arb_keep_all[tile] && eligible[pointer] && !granted[pointer] && cycle - keep_all_since[tile] >= KEEP_LIMIT &&
+          (!divide[pointer] || (divide_ready && !arb_prev_div[tile] && (owner < 0 || owner == pointer))))
         fail($sformatf("tile %0d kept for port %0d since cycle %0d refused it in cycle %0d",
                        tile, pointer, keep_all_since[tile] - 1, cycle - 1));
-      else if (arb_keep_div[tile] && !arb_keep_all[tile] && divide[pointer] && ready_expected[tile] &&
-               cycle - keep_div_since[tile] >= KEEP_LIMIT)
+      else if (owner >= 0 && eligible[owner] && divide[owner] && !granted[owner] && ready_expected[tile] &&
+               (!arb_keep_all[tile] || owner == pointer) && winner < 0 && cycle - keep_div_since[tile] >= KEEP_LIMIT)
         fail($sformatf("divider of tile %0d kept for port %0d since cycle %0d refused it in cycle %0d",
-                       tile, pointer, keep_div_since[tile] - 1, cycle - 1));
+                       tile, owner, keep_div_since[tile] - 1, cycle - 1));
     end
-    if (hold && eligible[pointer] && !blocked) begin
-      if (arb_keep_all[tile] && cycle - keep_all_since[tile] > keep_longest)
+    if (!blocked) begin
+      if (arb_keep_all[tile] && eligible[pointer] && !granted[pointer] && cycle - keep_all_since[tile] > keep_longest &&
+          (!divide[pointer] || (divide_ready && !arb_prev_div[tile] && (owner < 0 || owner == pointer))))
         keep_longest = cycle - keep_all_since[tile];
-      if (arb_keep_div[tile] && divide[pointer] && ready_expected[tile] && cycle - keep_div_since[tile] > keep_longest)
+      if (owner >= 0 && eligible[owner] && divide[owner] && !granted[owner] && ready_expected[tile] && winner < 0 &&
+          cycle - keep_div_since[tile] > keep_longest)
         keep_longest = cycle - keep_div_since[tile];
     end
-    if (hold && eligible[pointer]) begin
-      if (!arb_keep_all[tile] && !arb_keep_maybe[tile]) begin
-        if (!ready_known[tile])
-          arb_keep_maybe[tile] = 1'b1;
-        else if (!ready_expected[tile]) begin
-          arb_keep_all[tile]   = 1'b1;
-          keep_all_since[tile] = cycle;
-        end
-        if (arb_keep_all[tile] || arb_keep_maybe[tile])
-          keep_starts[tile]++;
-      end
-      if (divide[pointer] && !arb_keep_div[tile]) begin
-        arb_keep_div[tile]   = 1'b1;
-        keep_div_since[tile] = cycle;
-        keep_starts[tile]++;
-      end
-    end
+
     if (kept_free)
       arb_keep_maybe[tile] = 1'b0;
-    if (!hold) begin
+    if (flag_hold && !tile_lapse && !eligible[pointer])
+      arb_tile_idle[tile] += int'(idle_tick);
+    else
+      arb_tile_idle[tile] = 0;
+    if (tile_lapse || granted[pointer]) begin
       arb_keep_all[tile]   = 1'b0;
-      arb_keep_div[tile]   = 1'b0;
       arb_keep_maybe[tile] = 1'b0;
     end
+    if (flag_hold && pointer_ok && !tile_lapse && !arb_keep_all[tile] && !arb_keep_maybe[tile]) begin
+      if (!ready_known[tile])
+        arb_keep_maybe[tile] = 1'b1;
+      else if (!ready_expected[tile]) begin
+        arb_keep_all[tile]   = 1'b1;
+        keep_all_since[tile] = cycle;
+      end
+      if (arb_keep_all[tile] || arb_keep_maybe[tile])
+        keep_starts[tile]++;
+    end
+    if (owner >= 0 && !div_lapse && !(winner >= 0 && divide[winner]) && !(eligible[owner] && divide[owner]))
+      arb_div_idle[tile] += int'(idle_tick);
+    else
+      arb_div_idle[tile] = 0;
+    if (owner >= 0 && (div_lapse || (winner >= 0 && divide[winner])))
+      arb_div_owner[tile] = -1;
+    else if (owner < 0 && flag_hold && eligible[pointer] && divide[pointer]) begin
+      arb_div_owner[tile]  = pointer;
+      keep_div_since[tile] = cycle;
+      keep_starts[tile]++;
+    end
+    if (tile_lapse || div_lapse)
+      keep_lapses++;
+
+    hold = flag_hold && !tile_lapse;
     if (!hold) begin
-      start = winner >= 0 ? (winner + 1) % 8 : pointer;
+      start = winner >= 0 ? (winner + 1) % 8 : tile_lapse ? (pointer + 1) % 8 : pointer;
       found = first_from(flags_next, start);
       arb_pointer[tile] = found >= 0 ? found : start;
     end
@@ -1431,7 +1483,8 @@ module smelt_fpu_tb;
         cfg_first = position >= 0;
       end
 
-      // Replays first, oldest first
+      // Replays first, oldest first. A core set to oldest_only replays
+      // nothing but its oldest refused request.
       if (tag < 0 && !cfg_first)
         for (int candidate = 0; candidate < TAGS; candidate++)
           if (slot_state[core][candidate] == SLOT_REPLAY && slot_when[core][candidate] <= cycle &&
@@ -1439,6 +1492,11 @@ module smelt_fpu_tb;
             tag = candidate;
             oldest = slot_first[core][candidate];
           end
+      if (tag >= 0 && oldest_only[core])
+        for (int candidate = 0; candidate < TAGS; candidate++)
+          if (slot_state[core][candidate] inside {SLOT_SENT, SLOT_REPLAY} && slot_nacks[core][candidate] > 0 &&
+              slot_first[core][candidate] < oldest)
+            tag = -1;
 
       // Then the next op of the source
       if (tag < 0 && source_ready(core) &&
@@ -1673,8 +1731,8 @@ module smelt_fpu_tb;
     int starts = 0;
     for (int tile = 0; tile < TILES; tile++)
       starts += keep_starts[tile];
-    $display("reservations for the port at the pointer: %0d begun, the latest refusal of a kept port %0d cycles after the reservation began",
-             starts, keep_longest);
+    $display("keeps for the port at the pointer: %0d begun, %0d keeps or pointer holds lapsed, the latest refusal of a kept port %0d cycles after the keep began",
+             starts, keep_lapses, keep_longest);
     $display("run %s: %0d cycles, %0d accepts, %0d NACKs, %0d results and %0d configuration responses checked",
              test_name, cycle, total_accepts, total_nacks, total_results, total_responses);
     if (errors == 0) begin
@@ -1712,6 +1770,7 @@ module smelt_fpu_tb;
       source_count[core] = 0;
       core_rate[core]    = 100;
       replay_delay[core] = 0;
+      oldest_only[core]  = 1'b0;
       next_tag[core]     = core % TAGS;
       wait_check[core]   = 1'b0;
       last_latency[core] = 0;

@@ -13,6 +13,7 @@ const
   DIV_CYCLES:        2;
   PASS_MAX:          NCORES - 1;
   REFUSE_MAX:        5;
+  KEEP_IDLE_MAX:     1;
   HEAD_WAIT_MAX:     NTILES - 1;
   QUOTIENT_WAIT_MAX: 8;
   FENCE_WAIT_MAX:    16;
@@ -51,7 +52,10 @@ type
     fence_req: boolean;
     passed:    array [core_t] of 0..PASS_MAX;
     keep_all:  boolean;
+    tile_idle: 0..KEEP_IDLE_MAX;
     keep_div:  boolean;
+    owner:     core_t;
+    div_idle:  0..KEEP_IDLE_MAX;
     refused:   0..REFUSE_MAX;
   end;
 
@@ -204,6 +208,12 @@ var
   y:          tile_t;
   hold:       boolean;
   tile_open:  boolean;
+  flag_hold:  boolean;
+  owner_here: boolean;
+  tile_lapse: boolean;
+  div_lapse:  boolean;
+  div_grant:  boolean;
+  p_ok:       boolean;
   p:          core_t;
   write_main: boolean;
   write_div:  boolean;
@@ -227,11 +237,13 @@ begin
         grantable[c] := grantable[c] & S.tile[x].div_ready & !S.arbiter[x].div_last;
       end;
 
-      -- Tile or divider kept for the port at the pointer
-      if c != p & S.arbiter[x].keep_all then
+      -- A kept divider takes only its owner's divides, and a kept tile only
+      -- the port at the pointer and that owner's divide
+      if S.arbiter[x].keep_div & c != S.arbiter[x].owner & present[c] & kind_of(S.port[c]) = DIV then
         grantable[c] := false;
       end;
-      if c != p & S.arbiter[x].keep_div & present[c] & kind_of(S.port[c]) = DIV then
+      if S.arbiter[x].keep_all & c != p
+         & !(S.arbiter[x].keep_div & c = S.arbiter[x].owner & present[c] & kind_of(S.port[c]) = DIV) then
         grantable[c] := false;
       end;
     end;
@@ -244,6 +256,15 @@ begin
         found := true;
         winner := d;
       end;
+    end;
+
+    -- The owner's divide wins over the round robin, after port p at a kept
+    -- tile
+    if S.arbiter[x].keep_div & grantable[S.arbiter[x].owner]
+       & kind_of(S.port[S.arbiter[x].owner]) = DIV
+       & !(S.arbiter[x].keep_all & grantable[p]) then
+      found := true;
+      winner := S.arbiter[x].owner;
     end;
 
     n.arbiter[x].div_last := false;
@@ -268,16 +289,53 @@ begin
       end;
     end;
 
-    -- A flagged port at the pointer holds it, and once refused there while
-    -- it presents keeps the tile (issue_ready low) or the divider (a divide)
-    hold := S.arbiter[x].flag[p] & !(found & winner = p);
-    n.arbiter[x].keep_all := hold & (S.arbiter[x].keep_all | (present[p] & !S.tile[x].issue_ready));
-    n.arbiter[x].keep_div := hold & (S.arbiter[x].keep_div | (present[p] & kind_of(S.port[p]) = DIV));
+    -- A flagged port at the pointer holds it. Once refused there while it
+    -- presents, it keeps the tile (issue_ready alone low) until it is
+    -- granted, and the divider (a divide) until a divide is granted. The
+    -- pointer's hold and a keep lapse when the port presents nothing it is
+    -- kept for in KEEP_IDLE_MAX + 1 cycles in a row, and the refusal count
+    -- then starts again.
+    flag_hold := S.arbiter[x].flag[p] & !(found & winner = p);
+    owner_here := S.arbiter[x].keep_div & present[S.arbiter[x].owner]
+                & kind_of(S.port[S.arbiter[x].owner]) = DIV;
+    tile_lapse := flag_hold & !present[p] & S.arbiter[x].tile_idle = KEEP_IDLE_MAX;
+    hold := flag_hold & !tile_lapse;
+    p_ok := present[p];
+    if present[p] & kind_of(S.port[p]) = DIV then
+      p_ok := S.tile[x].div_ready & !S.arbiter[x].div_last
+            & !(S.arbiter[x].keep_div & S.arbiter[x].owner != p);
+    end;
+    div_lapse := S.arbiter[x].keep_div & !owner_here & S.arbiter[x].div_idle = KEEP_IDLE_MAX;
+    div_grant := found & kind_of(S.port[winner]) = DIV;
+
+    n.arbiter[x].keep_all := !tile_lapse & !(found & winner = p)
+                           & (S.arbiter[x].keep_all | (flag_hold & p_ok & !S.tile[x].issue_ready));
+    if hold & !present[p] then
+      n.arbiter[x].tile_idle := S.arbiter[x].tile_idle + 1;
+    else
+      n.arbiter[x].tile_idle := 0;
+    end;
+
+    n.arbiter[x].div_idle := 0;
+    if S.arbiter[x].keep_div then
+      if div_lapse | div_grant then
+        n.arbiter[x].keep_div := false;
+        n.arbiter[x].owner := 0;
+      elsif !owner_here then
+        n.arbiter[x].div_idle := S.arbiter[x].div_idle + 1;
+      end;
+    elsif flag_hold & present[p] & kind_of(S.port[p]) = DIV then
+      n.arbiter[x].keep_div := true;
+      n.arbiter[x].owner := p;
+    end;
+
     n.arbiter[x].refused := 0;
-    if hold & present[p] & tile_open then
+    -- A divide that waits for a divider kept for another port is not counted
+    if hold & !tile_lapse & !div_lapse & present[p] & tile_open
+       & !(kind_of(S.port[p]) = DIV & S.arbiter[x].keep_div & S.arbiter[x].owner != p) then
       assert S.arbiter[x].refused < REFUSE_MAX "port at the pointer refused again";
       n.arbiter[x].refused := S.arbiter[x].refused + 1;
-    elsif hold then
+    elsif hold & !tile_lapse & !div_lapse then
       n.arbiter[x].refused := S.arbiter[x].refused;
     end;
 
@@ -286,6 +344,8 @@ begin
     else
       if found then
         d := (winner + 1) % NCORES;
+      elsif tile_lapse then
+        d := (S.arbiter[x].pointer + 1) % NCORES;
       else
         d := S.arbiter[x].pointer;
       end;
@@ -521,7 +581,10 @@ begin
     S.arbiter[x].div_last := false;
     S.arbiter[x].fence_req := false;
     S.arbiter[x].keep_all := false;
+    S.arbiter[x].tile_idle := 0;
     S.arbiter[x].keep_div := false;
+    S.arbiter[x].owner := 0;
+    S.arbiter[x].div_idle := 0;
     S.arbiter[x].refused := 0;
     for c: core_t do
       S.arbiter[x].flag[c] := false;
