@@ -179,8 +179,9 @@ The findings are given in the following table.
        freed and the divide was never granted.
      - serious
      - The divider is kept for an owner until a divide is granted, and the
-       owner's divide then wins. The pointer does not hold on a divider keep,
-       so the owner's FMAs get no priority.
+       owner's divide wins over every port but the one at the pointer. The
+       pointer does not hold on a divider keep, so the owner's FMAs get no
+       priority.
      - ``+test=arbiter_fairness`` (newer ops between divides)
    * - K3
      - The reset state of sections 10.2 and 12 listed the pointers and

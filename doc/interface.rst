@@ -261,10 +261,10 @@ its owner. In each cycle:
 
 1. The winner w is the first port in the cyclic order p, p+1, ... whose
    request is grantable. While the divider is kept, no other port's divide is
-   grantable, and the owner's divide wins when it is grantable. While the
-   tile is kept, only port p's request and the owner's divide are grantable,
-   and port p's request wins over the owner's divide. There is no winner when
-   no request is grantable.
+   grantable, and the owner's divide, when it is grantable, wins over every
+   request but port p's. While the tile is kept, only port p's request and the
+   owner's divide are grantable. There is no winner when no request is
+   grantable.
 2. Every other port that presents a request to this tile is NACKed. The flags
    become F'[i] = (F[i] or NACKed[i]) and not granted[i].
 3. If F[p] is set and port p was not granted, the pointer holds (p' = p),

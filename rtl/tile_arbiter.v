@@ -144,9 +144,10 @@ module tile_arbiter (
     // late from the tile, only chooses between them. issue_ready is left out
     // of the crossbar select and gates the tile's in_valid and the decisions,
     // since the tile ignores its operand pins while in_valid is low. A kept
-    // divider takes only its owner's divide, which then wins over the round
-    // robin, and a kept tile takes only the port at the pointer or else that
-    // divide. The keeps choose after the round robin, off its inputs.
+    // divider takes only its owner's divide, which then wins over every port
+    // but the one at the pointer, and a kept tile takes only the port at the
+    // pointer or else that divide. The keeps choose after the round robin,
+    // off its inputs.
     assign pick_any       = round_robin(request, pointer_upper);
     assign pick_plain     = round_robin(request & ~divide_class, pointer_upper);
     assign at_pointer     = request & pointer;
@@ -155,7 +156,8 @@ module tile_arbiter (
     assign divide_open    = div_ready & ~divide_granted;
     assign owner_request  = request & divide_class & divide_allow & {8{keep_divider}};
     assign pointer_ok     = (|at_pointer) & (~pointer_divide | (divide_open & (|(at_pointer & divide_allow))));
-    assign owner_first    = divide_open & (|owner_request) & ~(keep_tile & pointer_ok);
+    assign owner_first    = divide_open & (|owner_request) & ~(keep_tile & pointer_ok) &
+                            ~(|(at_pointer & ~divide_class));
     assign select         = ({8{tile_open & keep_tile & pointer_ok}} & at_pointer) |
                             ({8{tile_open & owner_first}} & owner_request) |
                             ({8{tile_open & ~keep_tile & ~keep_divider & divide_open}} & pick_any) |

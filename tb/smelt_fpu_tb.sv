@@ -853,10 +853,10 @@ module smelt_fpu_tb;
       allowed = allowed & ((8'b1 << arb_div_owner[tile]) | ~divide);
     first_any  = first_from(allowed, pointer);
     first_main = first_from(allowed & ~divide, pointer);
-    // The owner of a kept divider wins with its divide, after port p at a
-    // kept tile
+    // The owner of a kept divider wins with its divide over every port but
+    // port p
     if (arb_div_owner[tile] >= 0 && allowed[arb_div_owner[tile]] && divide[arb_div_owner[tile]] &&
-        !(arb_keep_all[tile] && allowed[pointer] && (!divide[pointer] || pointer == arb_div_owner[tile])))
+        !(allowed[pointer] && (!divide[pointer] || pointer == arb_div_owner[tile])))
       first_any = arb_div_owner[tile];
     winner     = granted == '0 ? -1 : first_from(granted, 0);
     // With the whole-tile reservation unknown, the outcome without it is
