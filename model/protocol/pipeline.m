@@ -287,9 +287,7 @@ begin
       end;
     end;
 
-    -- Only the divide tile has keeps and lapses, to keep the model small;
-    -- the other tile runs the rule of Release 1.3. A flagged port at the
-    -- pointer holds it. Once refused there while it
+    -- A flagged port at the pointer holds it. Once refused there while it
     -- presents, it keeps the tile (issue_ready alone low) until it is
     -- granted, and the divider (a divide) until a divide is granted. The
     -- pointer's hold and a keep lapse when the port presents nothing it is
@@ -298,7 +296,7 @@ begin
     flag_hold := S.arbiter[x].flag[p] & !(found & winner = p);
     owner_here := S.arbiter[x].keep_div & present[S.arbiter[x].owner]
                 & kind_of(S.port[S.arbiter[x].owner]) = DIV;
-    tile_lapse := x = DIV_TILE & flag_hold & !present[p] & S.arbiter[x].tile_idle = KEEP_IDLE_MAX;
+    tile_lapse := flag_hold & !present[p] & S.arbiter[x].tile_idle = KEEP_IDLE_MAX;
     hold := flag_hold & !tile_lapse;
     p_ok := present[p];
     if present[p] & kind_of(S.port[p]) = DIV then
@@ -308,9 +306,9 @@ begin
     div_lapse := S.arbiter[x].keep_div & !owner_here & S.arbiter[x].div_idle = KEEP_IDLE_MAX;
     div_grant := found & kind_of(S.port[winner]) = DIV;
 
-    n.arbiter[x].keep_all := x = DIV_TILE & !tile_lapse & !(found & winner = p)
+    n.arbiter[x].keep_all := !tile_lapse & !(found & winner = p)
                            & (S.arbiter[x].keep_all | (flag_hold & p_ok & !S.tile[x].issue_ready));
-    if x = DIV_TILE & hold & !present[p] & !tile_lapse then
+    if hold & !present[p] & !tile_lapse then
       n.arbiter[x].tile_idle := S.arbiter[x].tile_idle + 1;
     else
       n.arbiter[x].tile_idle := 0;
@@ -330,9 +328,9 @@ begin
     end;
 
     n.arbiter[x].refused := 0;
-    -- Counted at the divide tile only, which takes FMAs as well, to keep
-    -- the model small. A divide that waits for a divider kept for another
-    -- port is not counted.
+    -- Counted at the divide tile, the only one at which the model's cores
+    -- meet. A divide that waits for a divider kept for another port is not
+    -- counted.
     if x = DIV_TILE & hold & !tile_lapse & !div_lapse & present[p] & tile_open
        & !(kind_of(S.port[p]) = DIV & S.arbiter[x].keep_div & S.arbiter[x].owner != p) then
       assert S.arbiter[x].refused < REFUSE_MAX "port at the pointer refused again";
