@@ -22,7 +22,9 @@ report_stage 9_eco_before_repair
 # ----------------------------------------------------------------------------
 # The last setup misses after routing are mended here, on extracted wires,
 # with the margin that the sign-off timer's own extraction may take back.
-# Touched nets are routed again in place.
+# Touched nets are routed again in place. Hold keeps 8 ps, since sign-off
+# read the request inputs' hold at FF about 1 ps below the flow's 5 ps.
+set eco_hold_margin 8
 source_hook eco
 
 # ----------------------------------------------------------------------------
