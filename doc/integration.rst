@@ -13,15 +13,20 @@ is built with TILES_PER_GROUP at 4, which gives 16 FMAs a cycle. The ports and
 their cycle rules are those of the Smelt-FPU Interface, and the design is
 described in the Smelt-FPU Specification.
 
-This datasheet describes the Release 1.3 build, commit f26e62c. Its clock
-and port timing (measurement T1), scan chains, workload power and static
-drop were measured on that build, and its sign-off figures come from the
-top's whole sign-off run on it (r20 top run). That run ended in SIGNOFF
-PASS, as did the tile's run on the same commit. The outline, pins and
-supply straps of sections 2 and 3 were not measured again and are those of
-the layout of commit 15421fb, with the LEF's pin access of the Release 1.2
-build. Every figure names the run that made it, and the runs are listed in
-section 12. The figures will be refreshed from each new layout.
+This datasheet describes the Release 1.3 build, commit f26e62c. Its clock and
+port timing (measurement T1), scan chains, workload power and static drop were
+measured on that build, and its sign-off figures come from the top's whole
+sign-off run on it (r20 top run). That run ended in SIGNOFF PASS, as did the
+tile's run on the same commit. The outline, pins and supply straps of sections
+2 and 3 were not measured again and are those of the layout of commit 15421fb,
+with the LEF's pin access of the Release 1.2 build. Every figure names the run
+that made it, and the runs are listed in section 12. Release 1.4 (sign-off
+inputs of commit 2497cb5) changes the arbitration of section 10 and with it
+the top's layout. Its whole sign-off runs of both levels ended in SIGNOFF PASS
+(run record r21), but the figures of this datasheet were not measured again on
+its layout and still describe the Release 1.3 build. The ports, their
+constraints and the scripts that place the outline, pins and straps are
+unchanged.
 
 2 Placement
 ===========

@@ -2,10 +2,117 @@
 Smelt-FPU Release Notes
 ==========================
 
-1 Release 1.3
+1 Release 1.4
 =============
 
 1.1 Release
+-----------
+
+Release 1.4 of Smelt-FPU is the commit of the project's repository whose
+message names it. Its sign-off inputs are those of commit 2497cb5, on which
+the top's whole sign-off run was made with ``--record``, after the tile's
+on d1e023a, whose tile inputs are the same (run record r21). The commits
+after 2497cb5 add the records, the run record, pictures and documents. The
+RTL is that of Release 1.3 with the arbiter of section 1.2, and the
+testbench gains the arbitration cases of r21. The routed ECO of the top
+keeps 8 ps of hold.
+
+1.2 Changes since Release 1.3
+-----------------------------
+
+The changes are given in the following table with the reason for each.
+
+==========================================  ==========================================================  ======
+Change                                      Reason                                                      Record
+==========================================  ==========================================================  ======
+A flagged port refused at the pointer       a core whose replays met only the cycles in which its tile  r21
+keeps the tile, or the divider for an       or divider could not take the op was refused at every
+owner (``tile_arbiter.v``, Interface 6.2)   presentation (973, 165 and 2,991 times in the bench)
+The pointer's hold and the keeps lapse      two cores that replay only their oldest request held each   r21
+after 25 to 32 idle cycles                  other's tiles or pointers for ever
+Interface: two statements corrected and     a reader could not tell the outcome in seven places; the    none
+five gaps closed (sections 6.1, 6.3, 7,     design was already right
+8.1, 13.2)
+``arbiter_fairness`` gains six timed        each fails with the RTL of Release 1.3 or of the first      r21
+replay cases, and the arbitration model     fix, and passes at 2, 3 and 4 tiles a group
+follows the keeps
+The top's routed ECO keeps 8 ps of hold     sign-off read the request inputs' hold at FF at +3.96 ps    r21
+                                            on the first layout, under the 5 ps target
+==========================================  ==========================================================  ======
+
+The tile is unchanged. Its sign-off run on d1e023a recorded the same
+figures as Release 1.3.
+
+1.3 Runs
+--------
+
+The runs of this release are given in the following table.
+
+=========================== ================================================================
+Run                         Result
+=========================== ================================================================
+fpu_tile, whole run         SIGNOFF PASS, 27 checks, figures equal to those of Release 1.3
+                            (r21, commit d1e023a)
+smelt_fpu, whole run        SIGNOFF PASS, 29 checks, setup +34.1 ps, hold +5.69 ps (SS
+                            +20.8 ps), 111.5 mW (36.21 mW in the top's own cells), static
+                            drop 1.05%, 33.6 GFLOP/s (r21, commit 2497cb5)
+smelt_fpu, first run        SIGNOFF PASS, 29 checks, on d1e023a, with hold at FF of +3.96 ps
+                            on the request inputs, under the 5 ps target. The routed ECO
+                            then kept 8 ps of hold (r21)
+project checks              flat timing (+25.4 ps, +6.5 ps), scan shift, four-state, layout
+                            targets (placed instances pending), power split (r21);
+                            floorplan, scan and report gate and equivalence in ``make
+                            ci``. ``make check-views`` was not run
+``make ci``, clean clone    passed on commit 2497cb5 in 3,725 s
+=========================== ================================================================
+
+The figures of both whole runs are in ``runs/signoff.csv``, and the README
+gives each target against its result and against Release 1.3.
+
+1.4 Open Items
+--------------
+
+The rows of ``signoff/pending`` are those of Release 1.3 (section 2.5),
+with the top's figures of this release: 29,081 cells added by the
+top's flow against 19,744, 11,549 tracks of global-route overflow against
+5,800, and 248,907 placed instances against about 325,000.
+
+The following weaknesses were found by runs, probes, reviews or reasoning
+and are not mended in this release.
+
+- A core that replays a refused request later than 23 cycles after its
+  NACK can lose the pointer and its keeps to a lapse, and then has no
+  bound on its refusals. Keeps that never lapse let two cores that replay
+  only their oldest request hold each other's tiles for ever (K1), so the
+  bound is given for cores that replay in time.
+- A core waits on the cores ahead of it at the pointer. Each of them keeps
+  the pointer, and what it was given, while it replays in time, so the
+  refusals of a core behind them are bounded in time, not in its own
+  presentations.
+- While a tile is kept, it takes no op but those of port p and the divider
+  owner's one divide, and the other cores' requests to it are refused.
+  How much throughput this costs under contention was not measured; the
+  workload does not reach a keep.
+- A request can be NACKed many times in a row while its core's newer
+  requests to the same tile are granted (r09).
+- The arbitration case against issue_ready is built for 4 tiles a group and
+  is not reached at 2 and 3 (r21).
+- The pipeline model ran in 282 s of its 300 s limit, and its keeps lapse
+  after two idle cycles, not 25 to 32 (r21).
+- The top's placement, and with it the global route and the timing at
+  global route, moves with small changes to the arbiter: nine variants that
+  reached global route gave
+  9,503 to 22,381 tracks and -10 to -100 ps (r21).
+- The integration notes' figures and the hand-off views' checks are those of
+  the Release 1.3 build and were not measured on this layout.
+- The weaknesses of Release 1.3 (section 2.5) that concern the layout, the
+  timing models, the divider's round-up, the stall corners at 2 tiles a
+  group, the twin-tag case and the proofs stand as listed there.
+
+2 Release 1.3
+=============
+
+2.1 Release
 -----------
 
 Release 1.3 of Smelt-FPU is the commit of the project's repository whose
@@ -13,10 +120,10 @@ message names it. Its sign-off inputs are those of commit f26e62c, on which
 the tile's and then the top's whole sign-off runs were made with
 ``--record`` (run record r20). The commits after f26e62c add the records,
 the run record, pictures and documents. The RTL is the frozen RTL of commit
-21124ba with the one change of section 1.2, and the testbench and its cases
+21124ba with the one change of section 2.2, and the testbench and its cases
 are those of Release 1.0.
 
-1.2 Changes since Release 1.2
+2.2 Changes since Release 1.2
 -----------------------------
 
 The changes are given in the following table with the reason for each.
@@ -42,10 +149,10 @@ placement, on the platform's wire           the long nets' value 60 of its pins 
                                             limit at sign-off
 ==========================================  ==========================================================  ======
 
-1.3 Hand-off Views
+2.3 Hand-off Views
 ------------------
 
-``make handoff`` writes the views of Release 1.2 (section 2.3) from the new
+``make handoff`` writes the views of Release 1.2 (section 3.3) from the new
 top layout: ``smelt_fpu.gds``, ``smelt_fpu.lef``, ``smelt_fpu.v``, the top's
 timing models and parasitics at SS and FF and its two SDC files. The LEF's
 pins, straps and cut rule are unchanged, and ``make check-views`` with the
@@ -58,7 +165,7 @@ GDS, every timing model within 2.0 ps of flat timing, the netlists against
 the signed-off DEF and every SPEF, and the parent route test with 5,091
 pins and 0 violations (r20).
 
-1.4 Runs
+2.4 Runs
 --------
 
 The runs of this release are given in the following table.
@@ -86,7 +193,7 @@ checkout
 The figures of both whole runs are in ``runs/signoff.csv``, and the README
 gives each target against its result and against Release 1.2.
 
-1.5 Open Items
+2.5 Open Items
 --------------
 
 The rows of ``signoff/pending`` are given in the following table.
@@ -114,7 +221,7 @@ flow-fpu_tile-overflow                   the tile's global route ends 6 tracks o
                                          them (r17).
 ======================================== =====================================================
 
-The mutant survivors are those of section 4.4.2. The following weaknesses
+The mutant survivors are those of section 5.4.2. The following weaknesses
 were found by runs, probes or reasoning and are not mended in this release.
 
 - The top's placement, and with it the global route, moves with small
@@ -152,10 +259,10 @@ were found by runs, probes or reasoning and are not mended in this release.
   proof rest on reading the RTL (r08).
 
 
-2 Release 1.2
+3 Release 1.2
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.2 of Smelt-FPU is the commit of the project's repository whose
@@ -166,7 +273,7 @@ table, the run records, the recorded figures, pictures and documents. The
 RTL is the frozen RTL of commit 21124ba, and the testbench and its cases
 are those of Release 1.0.
 
-2.2 Changes since Release 1.1
+3.2 Changes since Release 1.1
 -----------------------------
 
 The changes are given in the following table with the reason for each.
@@ -193,10 +300,10 @@ twin looked up once, swaps filed by the
 unit of their worst endpoint
 ==========================================  ==========================================================  ======
 
-2.3 Hand-off Views
+3.3 Hand-off Views
 ------------------
 
-``make handoff`` writes the views of Release 1.1 (section 3.3) with new
+``make handoff`` writes the views of Release 1.1 (section 4.3) with new
 LEFs. ``smelt_fpu.lef`` leaves each signal pin open to the outline on its
 layer with 0.072 um on either side, and each M9 strap open for 1.0 um all
 round, out to the edge. ``fpu_tile.lef`` is cut in the same way, with its
@@ -209,7 +316,7 @@ sections 2.2 and 11). The other views are rebuilt from the new top layout.
 The tile's layout, netlist and timing models are byte-identical to those
 of Release 1.1.
 
-2.4 Runs
+3.4 Runs
 --------
 
 The runs of this release are given in the following table.
@@ -238,7 +345,7 @@ The figures of both whole runs are in ``runs/signoff.csv``, and the README
 gives each target against its result. The top's workload power rose by
 1.0% against Release 1.1.
 
-2.5 Open Items
+3.5 Open Items
 --------------
 
 The rows of ``signoff/pending`` are given in the following table.
@@ -267,7 +374,7 @@ bands' horizontal capacity at the middle of each group (r13), and the
 placement draw that the tile's LEF sets moved it between 7,330 and 13,832
 tracks after repair.
 
-The mutant survivors are those of section 4.4.2. The following weaknesses
+The mutant survivors are those of section 5.4.2. The following weaknesses
 were found by runs, probes or reasoning and are not mended in this release.
 
 - The top's placement, and with it the global route and the first
@@ -299,10 +406,10 @@ were found by runs, probes or reasoning and are not mended in this release.
   proof rest on reading the RTL (r08).
 
 
-3 Release 1.1
+4 Release 1.1
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.1 of Smelt-FPU is the commit of the project's repository whose
@@ -313,7 +420,7 @@ records, the recorded figures, pictures and documents. The RTL is the frozen
 RTL of commit 21124ba, and the testbench and its cases are those of Release
 1.0.
 
-3.2 Changes since Release 1.0
+4.2 Changes since Release 1.0
 -----------------------------
 
 The changes are given in the following table with the reason for each.
@@ -346,10 +453,10 @@ hand-off
 with their own output folder
 ==========================================  ==========================================================  ======
 
-3.3 Hand-off Views
+4.3 Hand-off Views
 ------------------
 
-``make handoff`` writes the views of Release 1.0 (section 4.2), with the
+``make handoff`` writes the views of Release 1.0 (section 5.2), with the
 following differences. ``smelt_fpu.lef`` and ``fpu_tile.lef`` leave every
 signal pin open to the outline on its layer and give the supply straps
 (M9 at the top, M5 at the tile) as POWER and GROUND pins that no
@@ -359,7 +466,7 @@ GDS dates and each LEF's pin access, and names the sign-off run of each
 level whose recorded inputs match the files. ``make check-views`` checks
 the pin access as well (Integration Notes, section 11).
 
-3.4 Runs
+4.4 Runs
 --------
 
 The runs of this release are given in the following table.
@@ -386,7 +493,7 @@ checkout                    PASS (28 checks), smelt_fpu SIGNOFF PASS (30 checks)
 The figures of both whole runs are in ``runs/signoff.csv``, and the README
 gives each target against its result.
 
-3.5 Open Items
+4.5 Open Items
 --------------
 
 The rows of ``signoff/pending`` are given in the following table.
@@ -407,7 +514,7 @@ flow-fpu_tile-overflow                   the tile's global route ends 6 tracks o
                                          close (r17).
 ======================================== =====================================================
 
-The mutant survivors are those of section 4.4.2. The following weaknesses
+The mutant survivors are those of section 5.4.2. The following weaknesses
 were found by runs, probes or reasoning and are not mended in this release.
 
 - The top's placement and global route move with the tile's timing views.
@@ -435,10 +542,10 @@ were found by runs, probes or reasoning and are not mended in this release.
 - The tile-level step of the tile 8 proof and the harness of the top 13
   proof rest on reading the RTL (r08).
 
-4 Release 1.0
+5 Release 1.0
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.0 of Smelt-FPU is the commit of the project's repository whose
@@ -446,11 +553,11 @@ message names it. It holds the frozen RTL of commit 21124ba at TILES_PER_GROUP o
 layout that the tile's whole sign-off run passed, and the top layout of the
 committed flow, which the top's whole sign-off run passed. Both runs were
 made at commit 6fd6cea, whose recorded sign-off inputs the release commit
-holds unchanged, and are described in section 4.3 and run record r14. The layout is the one
+holds unchanged, and are described in section 5.3 and run record r14. The layout is the one
 first built at commit 15421fb, which the committed flow rebuilds exactly at
 four threads.
 
-4.2 Hand-off Views
+5.2 Hand-off Views
 ------------------
 
 ``make handoff`` writes the views of the following table into
@@ -475,7 +582,7 @@ MANIFEST                     size and sha256 of each file, the commit, and the s
 ``make check-views`` holds the views against the GDS, flat timing and the
 signed-off netlists (run record r10).
 
-4.3 Sign-off
+5.3 Sign-off
 ------------
 
 The runs that signed this commit off are given in the following table.
@@ -493,10 +600,10 @@ CI on a clean clone         ``make ci`` passed on commit bf4d640 in 2,784 s
 The figures of both runs are in ``runs/signoff.csv`` (written with
 ``--record``), and the README gives each target against its result.
 
-4.4 Open Items
+5.4 Open Items
 --------------
 
-4.4.1 Pending
+5.4.1 Pending
 ~~~~~~~~~~~~~
 
 The rows of ``signoff/pending`` are given in the following table.
@@ -506,14 +613,14 @@ Row                                      Figure and reason
 ======================================== =====================================================
 targets-smelt_fpu-placed_instances       264,190 placed instances against about 325,000. The
                                          tiles came out smaller than estimated, TILES_PER_GROUP
-                                         is at its maximum, and nothing is added (section 4.4.3).
+                                         is at its maximum, and nothing is added (section 5.4.3).
 flow-smelt_fpu-overflow                  the top's global route ends 10,897 tracks over the
                                          adjusted capacity in 5,184 gcells, and detailed
                                          routing clears them. Nine attempts, the best at 3,732
                                          tracks, are recorded in r13.
 ======================================== =====================================================
 
-4.4.2 Mutant Survivors
+5.4.2 Mutant Survivors
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off's mutant check lists three survivors, since it does not read the
@@ -537,7 +644,7 @@ the falling edge           (equivalence gave no answer). That the tile reads the
                            while done is high rests on reading the RTL.
 ========================== ===================================================================
 
-4.4.3 Size
+5.4.3 Size
 ~~~~~~~~~~
 
 The design has 264,190 placed instances against the specification's
@@ -545,7 +652,7 @@ estimate of about 325,000 (Smelt-FPU Specification, section 9.3). Each tile
 has about 11,500 against 18,000 and TILES_PER_GROUP is at its maximum.
 Nothing is added to reach the count.
 
-4.4.4 Weaknesses
+5.4.4 Weaknesses
 ~~~~~~~~~~~~~~~~
 
 The following weaknesses were found by runs, probes or reasoning and are
@@ -594,4 +701,4 @@ not mended in this release.
   release. CI's clean clone rebuilt both levels' DEF and netlists byte for
   byte (r14).
 - The top's global route still needs detailed routing to clear its
-  overflow (section 4.4.1 and r13).
+  overflow (section 5.4.1 and r13).

@@ -56,4 +56,11 @@ r20    smelt_fpu   routed repair, f1          +0.7         0         +6.9     12
 r20    smelt_fpu   final, sign-off 01aa97d    +29.8        0         +5.53    12,239    0         62442  8,348.2
 r20    fpu_tile    final, sign-off f26e62c    +25.9        0         +6.56    6         0         10350  1,366.2
 r20    smelt_fpu   final, sign-off f26e62c    +26.5        0         +7.36    15,044    0         63968  8,546.7
+r21    smelt_fpu   route stopped, f1          -50.0        n/a       +2.3     16,970    23        n/a    n/a
+r21    smelt_fpu   global route, f6           -17.2        n/a       +1.0     11,514    n/a       n/a    n/a
+r21    smelt_fpu   global route, f8           -30.4        -178.5    -8.0     11,549    n/a       n/a    n/a
+r21    smelt_fpu   global route, f9           -99.7        -3,996.4  -0.4     22,381    n/a       n/a    n/a
+r21    fpu_tile    final, sign-off d1e023a    +25.9        0         +6.56    6         0         10350  1,366.2
+r21    smelt_fpu   final, sign-off d1e023a    +34.0        0         +3.96    11,549    0         64385  8,624.7
+r21    smelt_fpu   final, sign-off 2497cb5    +34.1        0         +5.69    11,549    0         64394  8,623.8
 =====  ==========  =========================  ===========  ========  =======  ========  ========  =====  ===========

@@ -15,69 +15,76 @@ The routed top level (334.80 x 167.40 um), drawn without the supply grid by
 `make image-top`. The tile's routed layout is
 [doc/images/fpu_tile_routed.png](doc/images/fpu_tile_routed.png).
 
-## Release 1.3
+## Release 1.4
 
-This is Release 1.3 (`doc/release.rst`, section 1). Its sign-off inputs
-are those of commit `f26e62c`, on which the whole sign-off runs of
-`fpu_tile` and `smelt_fpu` were made with `--record` (run record r20,
-figures in `runs/signoff.csv`), and both ended in SIGNOFF PASS. Both
-levels are **signed off**. Every figure below comes from that commit and its
-build unless its row says otherwise. Later commits add the records, the
+This is Release 1.4 (`doc/release.rst`, section 1). Its sign-off inputs
+are those of commit `2497cb5`, on which the whole sign-off run of
+`smelt_fpu` was made with `--record`, after that of `fpu_tile` on
+`d1e023a`, whose tile inputs are the same (run record r21, figures in
+`runs/signoff.csv`). Both ended in SIGNOFF PASS, and both levels are
+**signed off**. Every figure below comes from those runs and their build
+unless its row says otherwise. Later commits add the records, the
 documents and the pictures, none of them an input of the sign-off runs.
-The release commit is `5c67b3c`. `make ci` passed on a clean clone of it
-in 3,247 s, and `make signoff` from a clean checkout of it ended with exit
-status 0 in 6,153 s: both levels in SIGNOFF PASS with their record checks
-(every figure equal to the recorded one), and every project check passing.
+`make ci` passed on a clean clone of `2497cb5` in 3,725 s. `make signoff`
+as a whole was not run from a clean checkout of this release.
 
-Release 1.3 recovers power and cells in the top. An idle port now loads a
-zero payload into its request register, so the crossbar's long payload
-buses change only with requests. The top's placement keeps its own repair
-out of the netlist and prices the estimated wire at the layer mix of the
-routed long nets, the repair on routed wires keeps 25 ps of setup, and the
-scan enable tree is built alone on the platform's wire. The top's own
-workload power fell from 50.55 to 36.76 mW and the cells its flow adds from
-39,489 to 30,309, and its detailed route closes in one call. The targets on
-added cells and on global-route overflow are missed and stay open (r20).
-Release 1.2 (commit `157f3ef`, r19), Release 1.1 (commit `7e9a84c`, r17,
-r18) and Release 1.0 (commit `6fd6cea`, r14) are described in
-`doc/release.rst`, sections 2 to 4.
+Release 1.4 mends the arbitration. A core whose replays met only the
+cycles in which its tile or divider could not take the op was refused at
+every presentation. Now a flagged port refused at the pointer keeps the
+tile, or the divider as its owner, so that what it waits for drains while
+it is away, and a hold or keep whose port presents nothing for 25 to 32
+cycles lapses, so that cores that replay only their oldest request cannot
+block each other. A port at the pointer that replays within 23 cycles of
+each NACK is refused at most 73 times there for one request (Interface,
+section 6.2). Two reviews of the rule found eight faults, each mended
+(design review, K1 to K8). The top was laid out again, and its routed ECO
+now keeps 8 ps of hold. The interface also closes seven unclear points.
+No ECO script or metal patch of Release 1.3 stands apart from the flow, so
+none is left unused. Release 1.3 (commit `5c67b3c`, r20), 1.2 (`157f3ef`,
+r19), 1.1 (`7e9a84c`, r17, r18) and 1.0 (`6fd6cea`, r14) are described in
+`doc/release.rst`, sections 2 to 5.
 
 ## Targets against measured results
 
-The targets are those of the specification, with the 19 ps setup margin
-and the power and cell targets of Release 1.3. "Tile run" and "top run" are
-the whole sign-off runs of r20 on `f26e62c`, "flow" the level's own final
-report, "flat" the project's flat timing of the top with every tile's
-netlist and parasitics, "targets" the project's layout target script,
-"split" `make power-split` on the top run, and "bench" the testbench's
-workload run. The Release 1.2 figures are those of r19 (commit `157712b`).
+The targets are those of the specification, with the 19 ps setup margin,
+the 5 ps hold margin and the power and cell targets of Release 1.3. "Tile
+run" and "top run" are the whole sign-off runs of r21, "flow" the level's
+own final report, "flat" the project's flat timing of the top with every
+tile's netlist and parasitics, "targets" the project's layout target
+script, "split" `make power-split` on the top run, and "bench" the
+testbench's workload run. The Release 1.3 figures are those of r20 (commit
+`f26e62c`).
 
-| Target | Limit | Tile | Top | Release 1.2 (top) | Source |
+| Target | Limit | Tile | Top | Release 1.3 (top) | Source |
 |---|---|---|---|---|---|
-| Setup at SS, 952 ps | >= +19 ps | +25.9 ps | +26.5 ps; flat +23.8 ps | +33.2 ps; flat +25.2 ps | tile run; top run; flat |
-| Hold at FF (and SS) | >= +5 ps | +6.56 ps (SS +19.7 ps) | +7.36 ps (SS +22.7 ps); flat +6.5 ps | +6.81 ps; flat +6.5 ps | tile run; top run; flat |
-| Top's own workload power (TT) | <= 40.4 mW | | 36.76 mW | 50.55 mW | split |
-| Cells added by the top's flow | <= 19,744 | | 30,309 (missed, pending) | 39,489 | split |
-| Top global-route overflow | <= 5,800 tracks | 6 tracks (pending) | 15,044 tracks (missed, pending) | 11,605 tracks | flow |
-| Detailed route | 0 violations in one call | 0, one call | 0, one call | 0, two calls | flow |
+| Setup at SS, 952 ps | >= +19 ps | +25.9 ps | +34.1 ps; flat +25.4 ps | +26.5 ps; flat +23.8 ps | tile run; top run; flat |
+| Hold at FF (and SS) | >= +5 ps | +6.56 ps (SS +19.7 ps) | +5.69 ps (SS +20.8 ps); flat +6.5 ps | +7.36 ps (SS +22.7 ps); flat +6.5 ps | tile run; top run; flat |
+| Top's own workload power (TT) | <= 40.4 mW | | 36.21 mW | 36.76 mW | split |
+| Cells added by the top's flow | <= 19,744 | | 29,081 (missed, pending) | 30,309 | split |
+| Top global-route overflow | <= 5,800 tracks | 6 tracks (pending) | 11,549 tracks (missed, pending) | 15,044 tracks | flow |
+| Detailed route | 0 violations in one call | 0, one call | 0, one call | 0, one call | flow |
+| Refusals at the pointer, one request replayed within 23 cycles | <= 73 | | 27 at most in the bench's cases | 973 in the first case | bench |
 | FMAs a cycle, sustained | >= 16 | 16 | 16 | 16 | bench |
 | Peak throughput | >= 33.6 GFLOP/s | | 33.6 (16 x 2 / 0.952 ns) | 33.6 | top run |
 | Uncontended FMA latency | <= 14 cycles | 8 | 8 | 8 | bench |
 | Accept/NACK offset | <= 4 cycles | 2 | 2 | 2 | bench |
 | Tile utilization | 72% | 74.3% routed | | | targets |
 | Plain channels | <= 8 um | | 7.992 um | 7.992 um | targets |
-| SLVT share | <= 35% | 17.2% | 19.5% | 16.8% | targets |
+| SLVT share | <= 35% | 17.2% | 22.3% | 19.5% | targets |
 | Static IR drop | 0.8% tile, 1.2% top | 0.17% (1.20 mV) | 1.05% (7.36 mV), with 75.3 mW in the tiles | 1.05% | tile run; top run |
 | Bit-slice registers at final route | within 1 um | 0 um | | | targets |
-| Port-register skew | <= 30 ps | 3.0 ps | 10.2 ps (top run 16.2 ps) | 11.9 ps | targets; top run |
-| Top registers against tile clock arrival | within 30 ps | | 0.0 ps | 10.5 ps | targets |
+| Port-register skew | <= 30 ps | 3.0 ps | 10.2 ps (top run 11.0 ps) | 10.2 ps (top run 16.2 ps) | targets; top run |
+| Top registers against tile clock arrival | within 30 ps | | 19.1 ps | 0.0 ps | targets |
 | Router and DRC violations | 0 | 0, 0 | 0, 0 | 0, 0 | flow; tile run; top run |
-| Placed instances | about 325,000 | 10,921 a tile | 248,481 in all, 73,745 in the top (pending) | 253,657, 78,921 | targets; split |
-| Hand-off LEF routed to every pin | 0 violations | top's own flow, 0 | 5,091 pins, 0 | 5,091 pins, 0 | flow; parent route |
+| Placed instances | about 325,000 | 10,921 a tile | 248,907 in all, 74,171 in the top (pending) | 248,481, 73,745 | targets; split |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | tile run; top run |
-| Coverage | 90% lines and branches | 98.6%, 99.3% | 98.98%, 99.38% | 98.98%, 99.38% | tile run; top run |
+| Coverage | 90% lines and branches | 98.6%, 99.3% | 99.01%, 99.40% | 98.98%, 99.38% | tile run; top run |
 | Die area | 1,961.9 um2 tile, 56,045.6 um2 top | 1,961.9 um2 | 56,046 um2 | 56,046 um2 | tile run; top run |
-| Workload power (TT), whole macro | | 4.70 mW | 112.0 mW, 75.3 mW in the tiles | 125.8 mW | tile run; top run |
+| Workload power (TT), whole macro | | 4.70 mW | 111.5 mW, 75.3 mW in the tiles | 112.0 mW | tile run; top run |
+
+The hand-off LEF's parent route test (5,091 pins, 0 violations in Release
+1.3) was not run again on the Release 1.4 layout, whose ports, pins and
+outline are unchanged.
 
 ## Status
 
@@ -86,18 +93,24 @@ Closed:
   The interface states the divider's count (20 cycles for every divide and
   square root) and the outcome wherever requests meet on one resource, and
   the bench checks each case (r08).
-- Reference model and the two protocol models (`make model`).
-- Full-size RTL at 4 tiles a group. The only change since the frozen RTL of
-  `21124ba` is the idle-port payload of Release 1.3, which passes the
-  locked bench, coverage, the mutants at their earlier rates and the
-  equivalence check of the final netlist (r20). The bench's twelve runs
-  pass at 4 in the simulator and in sign-off's build, and at 2 and 3 tiles
-  a group in the simulator (`make bench-sizes`, r09).
+- Reference model and the two protocol models (`make model`), the pipeline
+  model with the arbitration's keeps and a bound on refusals at the pointer
+  (r21).
+- Full-size RTL at 4 tiles a group. The changes since the frozen RTL of
+  `21124ba` are the idle-port payload of Release 1.3 (r20) and the
+  arbitration keeps of Release 1.4 (r21). The bench's twelve runs pass at 4
+  in the simulator and in sign-off's build, and at 2 and 3 tiles a group
+  in the simulator (`make bench-sizes`).
+- Arbitration: a core at its tile's pointer that replays each refused
+  request within 23 cycles of its NACK is refused at most 73 times there
+  for one request, and a core at most 145 times. The six timed replay
+  cases of `arbiter_fairness` fail with the RTL of Release 1.3 or of the
+  first fix and pass with this one (r21).
 - Both levels routed to GDS with zero router violations and at least 19 ps
-  of setup slack at SS and 5 ps of hold at FF, also in flat timing (r20).
-- The top's own workload power at 36.76 mW against the 40.4 mW target,
-  split by unit and kind with `make power-split` (r20).
-- The top's detailed route closes in its first call (r20).
+  of setup slack at SS and 5 ps of hold at FF, also in flat timing (r21).
+- The top's own workload power under the 40.4 mW target, split by unit and
+  kind with `make power-split` (r21).
+- The top's detailed route closes in its first call (r21).
 - Threshold swaps by timing on the routed database of each level, with no
   synthesized name in the scripts (r17, r19).
 - Flat timing, scan shift simulation of all chains, four-state reset check,
@@ -105,31 +118,33 @@ Closed:
   final netlist (`make signoff-checks`, `make equiv`).
 - Hand-off views with a manifest, and their checks against the GDS, flat
   timing and the signed-off netlists (r10), with LEFs that a router reaches
-  (r19). The integration notes' figures are measured on the Release 1.3
-  build where a file of it gives them, and marked with their build where
-  not.
+  (r19), on the Release 1.3 build.
 
 Open (`doc/release.rst` lists each with its reason):
-- The cells that the top's flow adds are 30,309 against the target of 19,744
-  (pending). One port buffer a port (5,089) and the hold cells (6,590,
-  5,943 of them on the request inputs, whose minimum input delay of 0 the
-  specification sets) take 11,679 of them, and the repair keeps 18,630
-  buffers (r20).
-- Global route of the top ends 15,044 tracks over the adjusted capacity
-  against the target of 5,800 (pending, r20), and that of the tile 6
-  tracks (pending, r17). Detailed routing clears both. The best figure of
-  the release's flow was 12,239 tracks, and the count moves with the
-  placement draw (7,153 to 16,011 tracks in r19).
-- Placed instances are 248,481 against about 325,000 (pending). The tiles
+- The cells that the top's flow adds are 29,081 against the target of
+  19,744 (pending). One port buffer a port and the hold cells on the
+  request inputs, whose minimum input delay of 0 the specification sets,
+  take about 11,700 of them (r20, r21).
+- Global route of the top ends 11,549 tracks over the adjusted capacity
+  against the target of 5,800 (pending, r21), and that of the tile 6
+  tracks (pending, r17). Detailed routing clears both. The count moves with
+  the placement draw: the arbiter variants of Release 1.4 gave 9,503 to
+  22,381 tracks, and two stopped global route in group 1's centre channel
+  (r21).
+- Placed instances are 248,907 against about 325,000 (pending). The tiles
   came out at about 10,900 placed instances against 18,000, TILES_PER_GROUP
   is at its maximum, and nothing is added to reach the count.
-- Mutant survivors: the three are proved by the project's own proofs
-  (r08, r16), each with a step from the proved unit to its level that
-  rests on reading the RTL. Sign-off lists them.
-- The top's static drop is 1.05% of its 1.2% share.
-- A request can be refused many times in a row while its core's newer
-  requests to the same tile win (r09). The arbitration bounds the NACKs of
-  a core, not of one request.
+- Mutant survivors: those of the top are proved by the project's own
+  proofs (r08, r16), each with a step from the proved unit to its level
+  that rests on reading the RTL. Sign-off lists them.
+- The integration notes' figures (clock, ports, scan, power, drop) and the
+  hand-off views' checks, the parent route test included, are those of the
+  Release 1.3 build and were not measured again on the Release 1.4 layout.
+- A core that replays later than 23 cycles after a NACK has no bound on its
+  refusals, and a core waits on the cores ahead of it at the pointer, each
+  of which keeps the pointer while it replays in time (Interface, section
+  6.2). A request can be refused many times in a row while its core's
+  newer requests to the same tile win (r09).
 - The parent route test reaches each pin by a straight wire on its own
   layer, and no tool of an integrator has read the LEFs (r19).
 
@@ -156,8 +171,8 @@ The test command, which CI runs on a clean clone, is:
 
     make ci
 
-On a clean clone of the release commit `5c67b3c` it passed in 3,247 s (54
-minutes), and on one of `f26e62c` in 2,914 s. It runs the
+On a clean clone of commit `2497cb5`, whose inputs are those of Release
+1.4, it passed in 3,725 s (62 minutes). It runs the
 sign-off command on the sources (lock, design, bench, coverage and mutants),
 the testbench at TILES_PER_GROUP of 2 and 3 (`make bench-sizes`), the flow of
 both levels at full size to routed GDS, the equivalence check of the last
