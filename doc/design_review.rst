@@ -211,7 +211,8 @@ The findings are given in the following table.
        divider busy, kept the whole tile until the divider freed, so every
        other core's FMA was refused for up to 16 cycles.
      - minor
-     - The tile is kept only when issue_ready alone refused the port.
+     - The tile is kept only when the port's op met the divider's conditions
+       and issue_ready was low, fenced or not.
      - the testbench's arbitration model, in every run (how often the case
        arose was not counted)
    * - K7

@@ -273,12 +273,13 @@ its owner. In each cycle:
    when there was no winner). When no flag is set, p' is w+1, or p when there
    was no winner.
 4. If F[p] is set and port p presented a request and was not granted, the
-   tile is kept for it from the next cycle when issue_ready alone refused it
-   (an FMA, or a divide with div_ready high, no divide granted in the
-   previous cycle and the divider not kept for another port). The divider is
-   kept with port p as its owner when the request was a divide or square root
-   and the divider was not kept. The tile keep ends when port p is granted,
-   and the divider keep when a divide is granted.
+   tile is kept for it from the next cycle when issue_ready was low and its
+   op was an FMA, or a divide with div_ready high, no divide granted in the
+   previous cycle and the divider not kept for another port, whether or not
+   the tile was fenced. The divider is kept with port p as its owner when
+   the request was a divide or square root and the divider was not kept. The
+   tile keep ends when port p is granted, and the divider keep when a divide
+   is granted.
 5. The pointer's hold on a flagged port p, with the tile keep, lapses when
    port p has presented nothing in 25 to 32 cycles in a row, and the divider
    keep lapses when its owner has presented no divide in 25 to 32 cycles in a

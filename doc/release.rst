@@ -105,6 +105,12 @@ and are not mended in this release.
   9,503 to 22,381 tracks and -10 to -100 ps (r21).
 - The integration notes' figures and the hand-off views' checks are those of
   the Release 1.3 build and were not measured on this layout.
+- The comments on the tile keep in ``tile_arbiter.v``, the testbench and
+  the pipeline model say that it starts when issue_ready alone refused the
+  port; it also starts while the tile is fenced (Interface, section 6.2).
+- Interface section 6.2 says that a kept tile can take its port's op from
+  72 cycles after the refusal that started the keep; this holds only
+  outside the cycles in which a fence blocks grants (section 9).
 - The weaknesses of Release 1.3 (section 2.5) that concern the layout, the
   timing models, the divider's round-up, the stall corners at 2 tiles a
   group, the twin-tag case and the proofs stand as listed there.

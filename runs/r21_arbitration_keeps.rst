@@ -36,7 +36,8 @@ interface alone, each worked failing cases through it; their findings are
 K1 to K8 of the design review. The rule that stands (commits de1bd0e and
 the one that carries this record):
 
-- the tile is kept for port p when issue_ready alone refused it, until p is
+- the tile is kept for port p when issue_ready was low and its op met the
+  divider's conditions, whether or not the tile was fenced, until p is
   granted,
 - the divider is kept for an owner until a divide is granted, and the
   owner's divide wins over every port but port p,

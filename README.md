@@ -147,6 +147,12 @@ Open (`doc/release.rst` lists each with its reason):
   newer requests to the same tile win (r09).
 - The parent route test reaches each pin by a straight wire on its own
   layer, and no tool of an integrator has read the LEFs (r19).
+- The comments on the tile keep in `rtl/tile_arbiter.v`, the testbench
+  and the pipeline model say that it starts when issue_ready alone refused
+  the port; it also starts while the tile is fenced (Interface, section
+  6.2). The section's statement that a kept tile can take its port's op
+  from 72 cycles after the refusal that started the keep holds only outside
+  the cycles in which a fence blocks grants (section 9).
 
 ## Layout of the repository
 
