@@ -101,8 +101,7 @@ and are not mended in this release.
   after two idle cycles, not 25 to 32 (r21).
 - The top's placement, and with it the global route and the timing at
   global route, moves with small changes to the arbiter: nine variants that
-  reached global route gave
-  9,503 to 22,381 tracks and -10 to -100 ps (r21).
+  reached global route gave 9,503 to 22,381 tracks and -10 to -100 ps (r21).
 - The integration notes' figures and the hand-off views' checks are those of
   the Release 1.3 build and were not measured on this layout.
 - The comments on the tile keep in ``tile_arbiter.v``, the testbench and

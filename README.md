@@ -122,9 +122,10 @@ Closed:
 
 Open (`doc/release.rst` lists each with its reason):
 - The cells that the top's flow adds are 29,081 against the target of
-  19,744 (pending). One port buffer a port and the hold cells on the
-  request inputs, whose minimum input delay of 0 the specification sets,
-  take 10,591 of them (split of the r21 top run; 11,679 in r20).
+  19,744 (pending). One port buffer a port (5,089) and the hold cells
+  (5,502, 3,780 of them on the request inputs, whose minimum input delay
+  of 0 the specification sets) take 10,591 of them, and the repair keeps
+  18,490 buffers (split of the r21 top run; 11,679 and 18,630 in r20).
 - Global route of the top ends 11,549 tracks over the adjusted capacity
   against the target of 5,800 (pending, r21), and that of the tile 6
   tracks (pending, r17). Detailed routing clears both. The count moves with
